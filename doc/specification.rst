@@ -281,18 +281,19 @@ Tile
 
 The synthesized tile has 22,793 cells, of which 4,273 are flops, in
 2,980 um\ :sup:`2`. Swapping every flop for its scan twin brings that
-to about 3,360 um\ :sup:`2` with the taps. The clock tree and timing
-repair add about 15%, so the routed tile needs about 3,360 x 1.16 = 3,900
-um\ :sup:`2`. At the 58% target (cells, taps, tree and repair over the
-core, without fill) the core is 3,900 / 0.58 = 6,720 um\ :sup:`2`, and
-the 2:1 outline on the row and track grid is 117.72 x 58.86 um. The
-floorplan sets the outline from the synthesized area in this way. At
-global placement the tile then reads about 50%, and only the routed tile
+to about 3,290 um\ :sup:`2`. The first routed tile grew by 7% over its
+scan netlist through taps, the clock tree and timing repair (49.5% at
+placement, 53.0% routed), so the routed tile needs about 3,290 x 1.07 =
+3,520 um\ :sup:`2`. At the 58% target (cells, taps, tree and repair over
+the core, without fill) the core is 3,520 / 0.58 = 6,070 um\ :sup:`2`,
+and the 2:1 outline on the row and track grid is about 112.3 x 56.2 um.
+The floorplan sets the outline from the synthesized area in this way. At
+global placement the tile then reads about 54%, and only the routed tile
 is held to 58%.
 
 The pin edge is a long edge (north in the tile's frame). Each pin has
 16 bits (tag 2, compare 3, strobe code 11), and 32 pins x 16 bits over a
-117.7 um edge leaves 3.68 um a pin, or 0.23 um a bit. On M5 at a 0.048 um
+112.3 um edge leaves 3.51 um a pin, or 0.22 um a bit. On M5 at a 0.048 um
 pitch that is about five tracks a bit. Each pin's bits stand in pin order
 in its segment, with its registers and slots behind them. The spine
 edge opposite carries about 120 signals: the load and unload words, the

@@ -90,3 +90,14 @@ load_ff = 4.0
 # The top's SRAMs, for the top-level bench that tests the tile where it stands
 [[macro]]
 name = "fakeram_256x128"
+
+# The default is the bench's workload run in functional mode. The idle and
+# shift figures come from -D power_workload=test=idle, or test=shift with
+# -D power_mode=shift.
+[vars]
+power_workload = ""
+power_mode = "func"
+
+[power]
+workload = "$power_workload"
+mode = "$power_mode"

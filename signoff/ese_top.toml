@@ -1,10 +1,19 @@
 include = "signoff/ese_top.limits.toml"
 design = "design.json"
 
-# The placed top until the top is routed
+# Power runs by -D: the idle and shift runs of the bench, each with its own
+# FIGURE window (idle_start_ns and idle_end_ns, shift_start_ns and
+# shift_end_ns), shift in its own mode
+[vars]
+power_workload = "test=workload"
+power_mode = "func"
+power_from = "search_start_ns"
+power_to = "search_end_ns"
+
 [files]
 synth = "build/ese_top/1_synth.v"
-odb = "build/ese_top/3_place.odb"
+odb = "build/ese_top/6_final.odb"
+gds = "build/ese_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -124,21 +133,24 @@ reason = "the placed tile's views give its chain outputs no arcs until its chain
 [[macro]]
 name = "fakeram_256x128"
 
-# The tile's views from its placed database until the tile is routed. The
-# tile flow writes slow and fast views only, so the typical corner takes the
-# slow one until a typical view exists.
+# The routed tile's views, one corner a session. The tile flow writes slow
+# and fast views only, so the typical corner takes the slow one.
 [[macro]]
 name = "ese_tile"
-lef = "build/ese_tile/abstract/ese_tile.lef"
-lib = { slow = "build/ese_tile/abstract/ese_tile_slow.lib", typical = "build/ese_tile/abstract/ese_tile_slow.lib", fast = "build/ese_tile/abstract/ese_tile_fast.lib" }
+lef = "build/ese_tile/views/ese_tile.lef"
+gds = "build/ese_tile/6_final.gds"
+lib = { slow = "build/ese_tile/views/ese_tile_slow.lib", typical = "build/ese_tile/views/ese_tile_slow.lib", fast = "build/ese_tile/views/ese_tile_fast.lib" }
+report = "build/ese_tile/signoff_full/report.json"
 
 # Power of the sustained search, without the table loads before it. The
 # sources are the M9 straps under each bump's 16 um pad, four points along
-# each, as the power grid stage writes them to build/ese_top/bump_sources.toml.
+# each. They are generated: the power grid stage writes them to
+# build/ese_top/bump_sources.toml and scripts/bump_sources.py copies them here.
 [power]
-workload = "test=workload"
-from_ns = "search_start_ns"
-to_ns = "search_end_ns"
+workload = "$power_workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [
   ["M9", 20.526, 23.735], ["M9", 20.526, 27.735], ["M9", 20.526, 31.735], ["M9", 20.526, 35.735],
   ["M9", 30.216, 23.735], ["M9", 30.216, 27.735], ["M9", 30.216, 31.735], ["M9", 30.216, 35.735],

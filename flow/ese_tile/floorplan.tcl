@@ -13,8 +13,8 @@ foreach inst [$block getInsts] {
 }
 
 # Core area
-# A scan netlist of 6,000 um2 gives 6,000 * 1.16 / 0.58 = 12,000 um2, which
-# is a core of about 155 x 77 um.
+# A scan netlist of 3,400 um2 gives 3,400 * 1.07 / 0.58 = 6,270 um2, which
+# is a core of about 112 x 56 um.
 set core_area [expr {$cell_area * $area_growth / $routed_utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 

@@ -3,11 +3,11 @@
 set tile_build build/ese_tile
 
 # Floorplan
-# The routed tile must read 58% without fill. The tree and repair add about
-# 15% to the placed cells and the taps about 1%, so the floorplan sizes the
-# core for the scan netlist at 58 / 1.16 = 50%.
+# The routed tile must read 58% without fill. Taps, the tree and repair grew
+# the one-slot tile by 7% over its scan netlist (49.5% placed, 53.0% routed),
+# so the floorplan sizes the core for the scan netlist at 58 / 1.07 = 54%.
 set routed_utilization 0.58
-set area_growth 1.16
+set area_growth 1.07
 set aspect_ratio 2.0
 set row_height 0.270
 set site_width 0.054

@@ -41,6 +41,67 @@ foreach inst [$block getInsts] {
 }
 puts "place: $shared registers of the shared logic kept at the west end of the spine"
 
+# Tile root gates
+# Each tile's root gate stands in the spine row next to the tile's clk pin
+# and is fixed there, so the gated net is a few microns long and every tile
+# sees the same gate-to-pin delay. The clock tree then balances the nine
+# root gates' clock inputs.
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y} {
+      return $row
+    }
+  }
+  error "no row starts at $y"
+}
+
+set row_dbu [expr {round($row_height * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set core_box [$block getCoreArea]
+for {set tile 0} {$tile < 8} {incr tile} {
+  set tile_inst [$block findInst u_tile_$tile]
+  set pin_box [[$tile_inst findITerm clk] getBBox]
+  set gate [$block findInst u_clock_ctrl.u_gate_tile_$tile.u_icg]
+  if {$gate eq "NULL"} {
+    error "no root gate for u_tile_$tile"
+  }
+  set gate_width [[$gate getMaster] getWidth]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $gate_width / 2}]
+  set x [expr {[$core_box xMin] + $site_dbu * round(double($x - [$core_box xMin]) / $site_dbu)}]
+  if {$tile < 4} {
+    set y [expr {[[$tile_inst getBBox] yMin] - $row_dbu}]
+  } else {
+    set y [expr {[[$tile_inst getBBox] yMax]}]
+  }
+  set y [expr {[$core_box yMin] + $row_dbu * round(double($y - [$core_box yMin]) / $row_dbu)}]
+  $gate setOrient [[row_at $y] getOrient]
+
+  # Step east past a tap cell in the way
+  set blockers {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      set box [$inst getBBox]
+      if {[$box yMin] == $y} {
+        lappend blockers [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach blocker $blockers {
+      lassign $blocker blocker_min blocker_max
+      if {$x < $blocker_max && $x + $gate_width > $blocker_min} {
+        set x $blocker_max
+        set moved 1
+      }
+    }
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Port buffers

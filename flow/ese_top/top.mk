@@ -1,4 +1,4 @@
-# ese_top: synthesis in OpenROAD-flow-scripts, then the project's own stages to global placement
+# ese_top: synthesis in OpenROAD-flow-scripts, then the project's own stages to the GDS
 
 TOP := build/ese_top
 TOP_TILE_RTL := rtl/ese_tile.sv rtl/ese_pin.sv rtl/ese_slot.sv rtl/ese_tile_load.sv
@@ -6,7 +6,9 @@ TOP_RTL := $(sort $(filter-out $(TOP_TILE_RTL),$(wildcard rtl/*.sv)))
 TOP_VT := RVT LVT
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-TOP_TILE_ABSTRACT := $(TILE)/abstract
+# The top reads the routed tile's views. CI, which stops at placement, reads
+# the views of the placed tile instead (see ci-top).
+TOP_TILE_ABSTRACT ?= $(TILE)/views
 TOP_TILE_VIEWS := $(addprefix $(TOP_TILE_ABSTRACT)/,ese_tile.lef ese_tile_slow.lib ese_tile_fast.lib)
 
 # Synthesis reads the tile's views, which the tile flow writes first. The
@@ -55,6 +57,27 @@ $(eval $(call top_stage,taps,2_5_taps.odb,$(TOP)/2_4_pins.odb $(TOP_COMMON)))
 $(eval $(call top_stage,pdn,2_6_pdn.odb,$(TOP)/2_5_taps.odb $(TOP_COMMON)))
 $(eval $(call top_stage,place,3_place.odb,$(TOP)/2_6_pdn.odb $(TOP_COMMON) $(TOP_SDC)))
 
+# Back end
+$(eval $(call top_stage,chains,3_1_chains.odb,$(TOP)/3_place.odb $(TOP_COMMON)))
+$(eval $(call top_stage,cts,4_cts.odb,$(TOP)/3_1_chains.odb $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call top_stage,grt,5_1_grt.odb,$(TOP)/4_cts.odb $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call top_stage,drt,5_2_route.odb,$(TOP)/5_1_grt.odb $(TOP_COMMON)))
+$(eval $(call top_stage,fill,5_3_fill.odb,$(TOP)/5_2_route.odb $(TOP_COMMON)))
+$(eval $(call top_stage,final,6_final.odb,$(TOP)/5_3_fill.odb $(TOP_COMMON) $(TOP_SDC)))
+
+# The GDS takes the tile's own GDS. The SRAM model has no layout, so its
+# cell stays empty, as the sign-off configuration states.
+TOP_LEFS := $(TILE_LEFS) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TOP_TILE_ABSTRACT)/ese_tile.lef
+$(TOP)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt $(TOP_TILE_VIEWS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(TILE)/6_final.gds
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=ese_top -rd in_def=$(TOP)/6_final.def \
+		-rd in_files="$(TILE_CELL_GDS) $(TILE)/6_final.gds" \
+		-rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log
+
 # Each mode is timed in a session of its own, because its SDC can't be unread
 $(TOP)/stamps/report.sha: flow/ese_top/report.tcl $(TOP)/3_place.odb $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(stamp)
@@ -76,6 +99,7 @@ $(TOP)/reports/place.png: $(TOP)/stamps/image.sha
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/ese_top/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
 .PHONY: top-synth top-floorplan top-place top-report top-ir top-check top-early ci-top
+.PHONY: top-chains top-cts top-route top-gds top-signoff
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_6_pdn.odb
@@ -91,9 +115,23 @@ top-check: $(TOP)/3_place.odb
 top-early: $(TOP)/3_place.odb
 	signoff run -j $(THREADS) signoff/ese_top.toml --early $(TOP)/3_place.odb
 
+top-chains: $(TOP)/3_1_chains.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-gds: $(TOP)/6_final.gds
+
+# The whole sign-off run of the routed top
+top-signoff: $(TOP)/6_final.gds
+	signoff run -j $(THREADS) signoff/ese_top.toml --out $(TOP)/signoff_full
+
 # CI takes the top through its power grid only, which is enough for the
-# floorplan check and for early sign-off of the constraints and taps.
-ci-top: $(TOP)/2_6_pdn.odb
+# floorplan check and for early sign-off of the constraints and taps. It
+# reads the placed tile's views, so that CI need not route the tile.
+ci-top:
+	$(MAKE) --no-print-directory top-ci-grid TOP_TILE_ABSTRACT=$(TILE)/abstract
+
+.PHONY: top-ci-grid
+top-ci-grid: $(TOP)/2_6_pdn.odb
 	ESE_CHECK_ODB=$(TOP)/2_6_pdn.odb $(TOP_RUN) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan_ci.log
 	signoff run -j $(THREADS) signoff/ese_top.toml --early $(TOP)/2_6_pdn.odb
 
