@@ -14,7 +14,9 @@ FORCE:
 
 # A stamp holds a hash of its inputs' text and is rewritten only when that
 # hash changes, so a stage reruns after a real change and never for a date.
-# STAMP_TEXT adds settings that live on make's command line.
+# STAMP_TEXT adds settings that live on make's command line. It is private
+# to its stamp, since a target-specific variable would otherwise reach the
+# stamps of every prerequisite built on its behalf.
 define stamp
 	@mkdir -p $(@D)
 	@{ cat $(filter-out FORCE,$^); echo "$(STAMP_TEXT)"; } | sha256sum > $@.new
@@ -42,7 +44,7 @@ TILE_FUNC_SDC := $(TILE_SDC) constraints/ese_tile/func.sdc
 TILE_COMMON := flow/common/asap7.tcl flow/ese_tile/settings.tcl
 TILE_RUN = ASAP7_USE_VT="$(TILE_VT)" QT_QPA_PLATFORM=offscreen $(OPENROAD)
 
-$(TILE)/stamps/synth.sha: STAMP_TEXT = $(TILE_VT) $(TILE_DONT_USE)
+$(TILE)/stamps/synth.sha: private STAMP_TEXT = $(TILE_VT) $(TILE_DONT_USE)
 $(TILE)/stamps/synth.sha: $(TILE_RTL) flow/ese_tile/config.mk $(TILE_SDC) FORCE
 	$(stamp)
 

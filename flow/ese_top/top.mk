@@ -28,7 +28,7 @@ TOP_SDC := $(wildcard constraints/ese_top/*.sdc)
 TOP_COMMON := flow/common/asap7.tcl flow/ese_top/settings.tcl flow/ese_top/geometry.tcl flow/ese_top/views.tcl
 TOP_RUN = ASAP7_USE_VT="$(TOP_VT)" TOP_TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) $(OPENROAD)
 
-$(TOP)/stamps/synth.sha: STAMP_TEXT = $(TOP_VT) $(TOP_DONT_USE) $(TOP_SYNTH_TILE)
+$(TOP)/stamps/synth.sha: private STAMP_TEXT = $(TOP_VT) $(TOP_DONT_USE) $(TOP_SYNTH_TILE)
 $(TOP)/stamps/synth.sha: $(TOP_SYNTH_RTL) flow/ese_top/config.mk constraints/ese_top/func.sdc $(TOP_SYNTH_VIEWS) FORCE
 	$(stamp)
 
