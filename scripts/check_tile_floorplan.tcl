@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 check "cells inside the core" [expr {$outside == 0}] "$outside outside"
 
 # Utilization
-# The routed tile reads 58%, so the placed tile must read 58 / 1.07 = 54%
+# The routed tile reads 58%, so the placed tile must read 58 / 1.05 = 55%
 # within 3 points.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]

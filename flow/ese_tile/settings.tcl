@@ -3,11 +3,12 @@
 set tile_build build/ese_tile
 
 # Floorplan
-# The routed tile must read 58% without fill. Taps, the tree and repair grew
-# the one-slot tile by 7% over its scan netlist (49.5% placed, 53.0% routed),
-# so the floorplan sizes the core for the scan netlist at 58 / 1.07 = 54%.
+# The routed tile must read 58% without fill. Taps, the tree and repair grow
+# the tile by about 9% over its scan netlist, and rounding up to an even row
+# count adds up to 3% to the core, so the floorplan sizes the core for the
+# scan netlist at 58 / 1.05 = 55% (57.1% routed with 1.07, 58.6% with 1.05).
 set routed_utilization 0.58
-set area_growth 1.07
+set area_growth 1.05
 set aspect_ratio 2.0
 set row_height 0.270
 set site_width 0.054
