@@ -127,7 +127,7 @@ $(TILE)/abstract/ese_tile.lef $(TILE)/abstract/ese_tile_slow.lib $(TILE)/abstrac
 	ESE_CORNER=fast $(TILE_RUN) flow/ese_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_fast.log
 
 .PHONY: tile-synth tile-floorplan tile-place tile-report tile-ir tile-abstract tile-check tile-early ci-tile
-.PHONY: tile-cts tile-route tile-gds tile-views tile-chains tile-signoff
+.PHONY: tile-cts tile-route tile-gds tile-views tile-chains tile-shift tile-targets tile-power tile-signoff
 
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_5_pdn.odb
@@ -154,6 +154,27 @@ tile-views: $(TILE_VIEWS) $(TILE)/6_final.gds
 
 tile-chains: $(TILE)/5_3_fill.odb
 	$(TILE_RUN) scripts/check_chains.tcl 2>&1 | tee $(TILE)/logs/check_chains.log
+
+# Shift through the four chains of the final tile netlist
+tile-shift: $(TILE)/6_final.odb
+	@mkdir -p $(TILE)/logs
+	scripts/check_shift_sim.sh tile $(TILE)/6_final.v 2>&1 | tee $(TILE)/logs/check_shift_sim.log
+
+# Utilization, SLVT share and hold-buffer area of the routed tile
+tile-targets: $(TILE)/6_final.odb
+	ESE_CHECK_ODB=$(TILE)/6_final.odb $(TILE_RUN) scripts/check_layout_targets.tcl 2>&1 | tee $(TILE)/logs/check_layout_targets.log
+
+# Power of the idle and shift runs beside the sustained search, for the
+# idle-to-full-load ratio and the shift IR drop, each run in a folder of its own
+POWER := build/power
+POWER_IDLE := -D power_workload=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+POWER_SHIFT := -D power_workload=test=shift -D power_mode=shift -D power_from=shift_start_ns -D power_to=shift_end_ns
+
+tile-power: $(TILE)/6_final.gds
+	signoff run -j $(THREADS) signoff/ese_tile.toml --only power,ir --out $(POWER)/ese_tile_full
+	signoff run -j $(THREADS) signoff/ese_tile.toml --only power $(POWER_IDLE) --out $(POWER)/ese_tile_idle
+	signoff run -j $(THREADS) signoff/ese_tile.toml --only power,ir $(POWER_SHIFT) --out $(POWER)/ese_tile_shift
+	tclsh scripts/check_power.tcl ese_tile $(POWER)
 
 # The whole sign-off run of the routed tile, which takes about an hour
 tile-signoff: $(TILE)/6_final.gds tile-chains

@@ -1,5 +1,6 @@
-# Traces the ese_tile scan chains from each scan_in[k] to scan_out[k].
-# Reads ESE_CHECK_ODB if set, else the routed tile.
+# Traces the scan chains of ese_tile or ese_top from each scan_in[c] to scan_out[c].
+# Reads ESE_CHECK_ODB if set, else the routed tile. On the top, the tile's
+# own chains are traced in ESE_TILE_ODB if set, else in the final tile.
 
 source flow/ese_tile/settings.tcl
 
@@ -10,7 +11,12 @@ if {[info exists ::env(ESE_CHECK_ODB)]} {
 read_db $odb_file
 
 set block [ord::get_db_block]
-set chain_count 4
+set level [$block getName]
+if {$level ni {ese_tile ese_top}} {
+  puts "check_chains: $odb_file holds $level, which has no chains here"
+  exit 1
+}
+set chain_count [dict get {ese_tile 4 ese_top 32} $level]
 set balance_limit 0.05
 set failures 0
 
@@ -24,7 +30,8 @@ proc check {name ok detail} {
   }
 }
 
-# Scan inputs and scan outputs that a net reaches through buffers and inverters
+# Scan outputs, scan flops and tile scan inputs that a net reaches through
+# buffers and inverters
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -41,10 +48,13 @@ proc scan_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend found [list tile $inst $index]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -56,6 +66,78 @@ proc scan_loads {net} {
   return $found
 }
 
+# Walks one chain from the net of its scan input. Returns the flops passed
+# before a tile, the tile chains passed as {instance chain}, the flops
+# passed after the last tile, and where the chain ends.
+proc trace {net} {
+  set before {}
+  set after {}
+  set tiles {}
+  set seen [dict create]
+  while {1} {
+    set loads [scan_loads $net]
+    set length [expr {[llength $before] + [llength $after]}]
+    if {[llength $loads] != 1} {
+      return [list $before $tiles $after "[llength $loads] scan loads after $length flops"]
+    }
+    lassign [lindex $loads 0] kind target index
+    if {$kind eq "port"} {
+      return [list $before $tiles $after $target]
+    }
+    if {$kind eq "tile"} {
+      lappend tiles [list [$target getName] $index]
+      set net [[$target findITerm "scan_out\[$index\]"] getNet]
+      if {$net eq "NULL"} {
+        return [list $before $tiles $after "[$target getName] scan_out\[$index\] with no net"]
+      }
+      continue
+    }
+    set name [$target getName]
+    if {[dict exists $seen $name]} {
+      return [list $before $tiles $after "$name met twice"]
+    }
+    dict set seen $name 1
+    if {[llength $tiles]} {
+      lappend after $target
+    } else {
+      lappend before $target
+    }
+    set net [[$target findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return [list $before $tiles $after "$name has no QN net"]
+    }
+  }
+}
+
+# Tile chains
+# On the top, each tile chain counts with the length that it has in the
+# tile's own database.
+set tile_lengths [dict create]
+if {$level eq "ese_top"} {
+  set tile_file $tile_build/6_final.odb
+  if {[info exists ::env(ESE_TILE_ODB)]} {
+    set tile_file $::env(ESE_TILE_ODB)
+  }
+  if {![file exists $tile_file]} {
+    puts "check_chains: no tile database $tile_file"
+    exit 1
+  }
+  set tile_db [odb::dbDatabase_create]
+  odb::read_db $tile_db $tile_file
+  set tile_block [[$tile_db getChip] getBlock]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [$tile_block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      check "tile chain $chain" 0 "scan_in\[$chain\] of the tile has no net"
+      continue
+    }
+    lassign [trace [$port getNet]] flops - - ending
+    dict set tile_lengths $chain [llength $flops]
+    check "tile chain $chain" [expr {$ending eq "scan_out\[$chain\]"}] \
+      "scan_in\[$chain\] through [llength $flops] flops to $ending in $tile_file"
+  }
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -64,6 +146,8 @@ foreach inst [$block getInsts] {
 }
 
 # Walk each chain
+# Chain c of the top passes its segment of top flops and then chain c mod 4
+# of tile c / 4, with no top flop after the tile.
 set lengths {}
 set visited [dict create]
 set repeated 0
@@ -74,40 +158,48 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths 0
     continue
   }
-  set net [$port getNet]
-  set length 0
-  set ending ""
-  while {1} {
-    set loads [scan_loads $net]
-    if {[llength $loads] != 1} {
-      set ending "[llength $loads] scan loads after $length flops"
-      break
-    }
-    lassign [lindex $loads 0] kind target
-    if {$kind eq "port"} {
-      set ending $target
-      break
-    }
-    set name [$target getName]
+  lassign [trace [$port getNet]] before tiles after ending
+  foreach flop [concat $before $after] {
+    set name [$flop getName]
     if {[dict exists $visited $name]} {
       incr repeated
-      set ending "$name is on chain [dict get $visited $name] already"
-      break
     }
     dict set visited $name $chain
-    incr length
-    set net [[$target findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set ending "$name has no QN net"
-      break
+  }
+  set length [expr {[llength $before] + [llength $after]}]
+  set route "[llength $before] flops"
+  set expected {}
+  if {$level eq "ese_top"} {
+    set expected [list [list u_tile_[expr {$chain / 4}] [expr {$chain % 4}]]]
+    set route "[llength $before] top flops"
+    foreach tile $tiles {
+      lassign $tile inst index
+      set tile_length [expr {[dict exists $tile_lengths $index] ? [dict get $tile_lengths $index] : 0}]
+      incr length $tile_length
+      append route " and $inst chain $index ($tile_length flops)"
     }
+    if {[llength $after]} {
+      append route ", then [llength $after] top flops"
+    }
+    append route ", $length in all,"
   }
   lappend lengths $length
-  check "chain $chain" [expr {$ending eq "scan_out\[$chain\]"}] "scan_in\[$chain\] through $length flops to $ending"
+  check "chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $tiles eq $expected && [llength $after] == 0}] \
+    "scan_in\[$chain\] through $route to $ending"
 }
 
 # Count, balance and cover
-check "chain count" [expr {[llength $lengths] == $chain_count}] "[llength $lengths] chains"
+set scan_in_count 0
+set scan_out_count 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*} [$bterm getName]]} {
+    incr scan_in_count
+  } elseif {[string match {scan_out\[*} [$bterm getName]]} {
+    incr scan_out_count
+  }
+}
+check "chain count" [expr {$scan_in_count == $chain_count && $scan_out_count == $chain_count && $chain_count <= 32}] \
+  "$scan_in_count scan inputs and $scan_out_count scan outputs, $chain_count expected, at most 32"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]

@@ -91,13 +91,18 @@ load_ff = 4.0
 [[macro]]
 name = "fakeram_256x128"
 
-# The default is the bench's workload run in functional mode. The idle and
-# shift figures come from -D power_workload=test=idle, or test=shift with
-# -D power_mode=shift.
+# Power of the sustained search in the top's bench, without the table loads
+# before it, as at the top. The idle and shift runs come from -D, each with
+# its own FIGURE window (idle_start_ns and idle_end_ns, shift_start_ns and
+# shift_end_ns), shift in its own mode.
 [vars]
-power_workload = ""
+power_workload = "test=workload"
 power_mode = "func"
+power_from = "search_start_ns"
+power_to = "search_end_ns"
 
 [power]
 workload = "$power_workload"
 mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -99,7 +99,7 @@ $(TOP)/reports/place.png: $(TOP)/stamps/image.sha
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/ese_top/image.tcl 2>&1 | tee $(TOP)/logs/image.log
 
 .PHONY: top-synth top-floorplan top-place top-report top-ir top-check top-early ci-top
-.PHONY: top-chains top-cts top-route top-gds top-signoff
+.PHONY: top-chains top-cts top-route top-gds top-targets top-chain-check top-shift top-power top-signoff
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_6_pdn.odb
@@ -119,6 +119,33 @@ top-chains: $(TOP)/3_1_chains.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-gds: $(TOP)/6_final.gds
+
+# SLVT share and hold-buffer area, and the 32 chains through the tiles
+top-targets: $(TOP)/6_final.odb
+	ESE_CHECK_ODB=$(TOP)/6_final.odb $(TOP_RUN) scripts/check_layout_targets.tcl 2>&1 | tee $(TOP)/logs/check_layout_targets.log
+
+top-chain-check: $(TOP)/6_final.odb $(TILE)/6_final.odb
+	ESE_CHECK_ODB=$(TOP)/6_final.odb ESE_TILE_ODB=$(TILE)/6_final.odb $(TOP_RUN) scripts/check_chains.tcl 2>&1 | tee $(TOP)/logs/check_chains.log
+
+# Idle and shift power and the shift IR drop. The top counts each tile at
+# the power of the tile's own sustained run, in the shift run too, which is
+# above the tile's shift power.
+top-power: tile-power $(TOP)/6_final.gds
+	signoff run -j $(THREADS) signoff/ese_top.toml --only power,ir --out $(POWER)/ese_top_full
+	signoff run -j $(THREADS) signoff/ese_top.toml --only power $(POWER_IDLE) --out $(POWER)/ese_top_idle
+	signoff run -j $(THREADS) signoff/ese_top.toml --only power,ir $(POWER_SHIFT) --out $(POWER)/ese_top_shift
+	tclsh scripts/check_power.tcl ese_top $(POWER)
+
+# Shift, capture and unload through the 32 chains with the staggered pulses
+top-shift: $(TOP)/6_final.odb $(TILE)/6_final.odb
+	@mkdir -p $(TOP)/logs
+	scripts/check_shift_sim.sh top $(TOP)/6_final.v $(TILE)/6_final.v 2>&1 | tee $(TOP)/logs/check_shift_sim.log
+
+# Flat timing across the hierarchy from both levels' routed netlists and
+# SPEFs, one mode and corner a session
+.PHONY: flat-timing
+flat-timing: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	scripts/check_flat_timing.sh
 
 # The whole sign-off run of the routed top
 top-signoff: $(TOP)/6_final.gds
