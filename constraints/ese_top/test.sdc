@@ -14,7 +14,7 @@ proc driving_gate {pin} {
       return ""
     }
     set cell [get_cells -of_objects $driver]
-    if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+    if {[string match ICG* [get_property $cell ref_name]]} {
       return [get_full_name $cell]
     }
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
@@ -35,7 +35,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
 }
 
 set top_gate ""
-foreach cell [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set name [get_full_name $cell]
   if {$name ni $tile_gates && [driving_gate $name/CLK] eq ""} {
     set top_gate $name

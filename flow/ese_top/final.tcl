@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
     dict set areas hold [expr {[dict get $areas hold] + $area}]
     dict incr counts hold
   }
-  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] || [string match top_gate_delay* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] || [string match *_gate_*_delay [$inst getName]]} {
     dict set areas clock [expr {[dict get $areas clock] + $area}]
     dict incr counts clock
   }

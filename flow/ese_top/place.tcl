@@ -42,23 +42,30 @@ foreach inst [$block getInsts] {
 puts "place: $shared registers of the shared logic kept at the west end of the spine"
 
 # Tile root gates
-# Each tile's root gate stands in the spine row next to the tile's clk pin
+# Each tile's root gate stands in the spine row nearest the tile's clk pin
 # and is fixed there, so the gated net is a few microns long and every tile
 # sees the same gate-to-pin delay. The clock tree then balances the nine
 # root gates' clock inputs.
-proc row_at {y} {
+proc nearest_row {x y} {
+  set best ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box yMin] == $y} {
-      return $row
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
     }
   }
-  error "no row starts at $y"
+  if {$best eq ""} {
+    error "no row near $x $y"
+  }
+  return $best
 }
 
-set row_dbu [expr {round($row_height * $dbu)}]
 set site_dbu [expr {round($site_width * $dbu)}]
-set core_box [$block getCoreArea]
 for {set tile 0} {$tile < 8} {incr tile} {
   set tile_inst [$block findInst u_tile_$tile]
   set pin_box [[$tile_inst findITerm clk] getBBox]
@@ -66,16 +73,22 @@ for {set tile 0} {$tile < 8} {incr tile} {
   if {$gate eq "NULL"} {
     error "no root gate for u_tile_$tile"
   }
+  # ICGx1 took 124 ps to drive the tile's clk pin at the slow corner, and the
+  # tile's view assumes a sharp edge there
+  replace_cell [get_cells u_clock_ctrl.u_gate_tile_$tile.u_icg] ICGx4_ASAP7_75t_L
   set gate_width [[$gate getMaster] getWidth]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $gate_width / 2}]
-  set x [expr {[$core_box xMin] + $site_dbu * round(double($x - [$core_box xMin]) / $site_dbu)}]
+  set gate_height [[$gate getMaster] getHeight]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   if {$tile < 4} {
-    set y [expr {[[$tile_inst getBBox] yMin] - $row_dbu}]
+    set row [nearest_row $pin_x [expr {[[$tile_inst getBBox] yMin] - $gate_height}]]
   } else {
-    set y [expr {[[$tile_inst getBBox] yMax]}]
+    set row [nearest_row $pin_x [[$tile_inst getBBox] yMax]]
   }
-  set y [expr {[$core_box yMin] + $row_dbu * round(double($y - [$core_box yMin]) / $row_dbu)}]
-  $gate setOrient [[row_at $y] getOrient]
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  set x [expr {$pin_x - $gate_width / 2}]
+  set x [expr {[$row_box xMin] + $site_dbu * round(double($x - [$row_box xMin]) / $site_dbu)}]
+  $gate setOrient [$row getOrient]
 
   # Step east past a tap cell in the way
   set blockers {}
