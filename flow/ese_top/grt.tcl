@@ -19,6 +19,11 @@ pin_access
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes when it is read. Read before any parasitics, it put that mean
+# about 220 ps early at the fast corner, so it is read again on the routes.
+read_sdc constraints/ese_top/repair.sdc
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -112,6 +112,11 @@ top-ir: $(TOP)/reports/place_ir.rpt
 top-check: $(TOP)/3_place.odb
 	$(TOP_RUN) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
 
+# Channels, pin sides, macro orientation and layers on the routed top
+.PHONY: top-check-routed
+top-check-routed: $(TOP)/6_final.odb
+	ESE_CHECK_ODB=$(TOP)/6_final.odb $(TOP_RUN) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan_routed.log
+
 top-early: $(TOP)/3_place.odb
 	signoff run -j $(THREADS) signoff/ese_top.toml --early $(TOP)/3_place.odb
 
@@ -149,7 +154,16 @@ flat-timing: $(TILE)/6_final.odb $(TOP)/6_final.odb
 
 # The whole sign-off run of the routed top
 top-signoff: $(TOP)/6_final.gds
+	python3 scripts/bump_sources.py check
 	signoff run -j $(THREADS) signoff/ese_top.toml --out $(TOP)/signoff_full
+
+# Every level from a clean checkout, the sign-off runs and the project's own
+# checks. Each check runs even when an earlier one fails (make -k), and the
+# run fails if any of them does.
+.PHONY: signoff
+signoff:
+	$(MAKE) -k tile-signoff tile-targets tile-shift tile-power ci-fourstate \
+		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing
 
 # CI takes the top through its power grid only, which is enough for the
 # floorplan check and for early sign-off of the constraints and taps. It

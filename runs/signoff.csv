@@ -1,0 +1,24 @@
+name,figure,value
+ese_tile,bench_bisect_repeats,11
+ese_tile,bench_compare_accept_pct,100
+ese_tile,bench_idle_end_ns,1955.5
+ese_tile,bench_idle_start_ns,260.5
+ese_tile,bench_repeat_end_to_strobe_cycles,7
+ese_tile,bench_search_end_ns,14526.5
+ese_tile,bench_search_start_ns,13050.7
+ese_tile,bench_shift_end_ns,2070
+ese_tile,bench_shift_start_ns,56.8
+ese_tile,bench_swap_cycles,19
+ese_tile,bench_tag_to_strobe_cycles,3
+ese_tile,cell_area_um2,3585.27
+ese_tile,core_area_um2,6162.79
+ese_tile,die_area_um2,6307.89
+ese_tile,excepted_endpoints,0
+ese_tile,exceptions,3
+ese_tile,hold_slack_ns,0.002164
+ese_tile,period_ns,1
+ese_tile,power_mw,6.53633
+ese_tile,setup_slack_ns,0.022396
+ese_tile,synth_cells,22793
+ese_tile,timed_endpoints,27189
+ese_tile,wire_length_um,115804
