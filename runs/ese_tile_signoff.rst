@@ -1,6 +1,48 @@
 ese_tile sign-off of the routed tile
 ====================================
 
+Second run: the 58.6% tile
+--------------------------
+
+The tile was rebuilt from its scan netlist with the outline of
+``ese_tile_outline.rst`` and a flow that reads the mended clock-gate view.
+``signoff run -j 4 signoff/ese_tile.toml --out build/ese_tile/signoff_full``
+first ran with ``--record``, which wrote the tile's row of
+``runs/signoff.csv``. Its ``gatesim`` and ``record`` passed and failed
+only on their pending rows, which were then removed. The next whole run
+(commit 1dc13a6, 16 minutes) gave::
+
+   SIGNOFF PASS ese_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+=================================  =================================
+figure                             value
+=================================  =================================
+setup, func SS                     +22.4 ps
+setup, shift and capture SS        +423 ps
+hold, every mode FF                +2.2 ps
+clock latency, skew                219 ps, 24 ps
+port registers off the mean        13.2 ps (limit 50)
+utilization                        58.6%
+router and DRC violations          0 and 0
+IR drop, sustained search          0.36% (limit 0.5%)
+power, sustained search            6.54 mW
+coverage                           100% lines, 100% branches
+mutants                            90% and 90%
+=================================  =================================
+
+The power run now takes the window of the sustained search
+(``search_start_ns`` to ``search_end_ns``), as the top's does. Over the
+whole workload, table loads included, the tile drew 1.12 mW and showed
+0.095% of drop, which understated full load by nearly six times. The
+project's own checks on the same database: ``make tile-power`` gives idle
+at 0.17% of full load (0.0108 mW, leakage only, against 6.536 mW) and
+0.088% of shift IR drop at 5.53 mW; ``make tile-shift`` passes through the
+four chains (1,068 to 1,069 flops, 22,131 bits compared);
+``make tile-targets`` passes.
+
+First run: the 53.0% tile
+-------------------------
+
 Run
 ---
 

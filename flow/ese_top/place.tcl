@@ -42,10 +42,13 @@ foreach inst [$block getInsts] {
 puts "place: $shared registers of the shared logic kept at the west end of the spine"
 
 # Tile root gates
-# Each tile's root gate stands in the spine row nearest the tile's clk pin
-# and is fixed there, so the gated net is a few microns long and every tile
-# sees the same gate-to-pin delay. The clock tree then balances the nine
-# root gates' clock inputs.
+# Each tile's root gate is fixed in the spine 8 um from the tile's clk pin,
+# so the gated net is short and every tile sees the same gate-to-pin delay.
+# The gate stands 3 um east of the pin and below the strip along the tile's
+# edge, where the load bus from the settings SRAM fills the layers above the
+# SRAM: a gate right at the pin left the tree no way in, and global routing
+# took its clock input 700 um round the tile row. The clock tree then
+# balances the nine root gates' clock inputs.
 proc nearest_row {x y} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
@@ -66,6 +69,8 @@ proc nearest_row {x y} {
 }
 
 set site_dbu [expr {round($site_width * $dbu)}]
+set gate_offset_x 3.0
+set gate_offset_y 8.0
 for {set tile 0} {$tile < 8} {incr tile} {
   set tile_inst [$block findInst u_tile_$tile]
   set pin_box [[$tile_inst findITerm clk] getBBox]
@@ -78,11 +83,11 @@ for {set tile 0} {$tile < 8} {incr tile} {
   replace_cell [get_cells u_clock_ctrl.u_gate_tile_$tile.u_icg] ICGx4_ASAP7_75t_L
   set gate_width [[$gate getMaster] getWidth]
   set gate_height [[$gate getMaster] getHeight]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + round($gate_offset_x * $dbu)}]
   if {$tile < 4} {
-    set row [nearest_row $pin_x [expr {[[$tile_inst getBBox] yMin] - $gate_height}]]
+    set row [nearest_row $pin_x [expr {[[$tile_inst getBBox] yMin] - $gate_height - round($gate_offset_y * $dbu)}]]
   } else {
-    set row [nearest_row $pin_x [[$tile_inst getBBox] yMax]]
+    set row [nearest_row $pin_x [expr {[[$tile_inst getBBox] yMax] + round($gate_offset_y * $dbu)}]]
   }
   set row_box [$row getBBox]
   set y [$row_box yMin]

@@ -157,13 +157,37 @@ top-signoff: $(TOP)/6_final.gds
 	python3 scripts/bump_sources.py check
 	signoff run -j $(THREADS) signoff/ese_top.toml --out $(TOP)/signoff_full
 
+# Hand-off views of both levels in one folder each: GDS, LEF, Liberty at
+# each corner (one corner a session), netlist, SPEF and the mode SDCs
+HANDOFF := build/handoff
+$(TOP)/stamps/handoff.sha: flow/ese_top/handoff.tcl $(TOP)/6_final.odb $(TOP_COMMON) constraints/ese_top/views.sdc FORCE
+	$(stamp)
+
+TOP_HANDOFF := $(addprefix $(TOP)/handoff/,ese_top.lef ese_top.v ese_top_slow.lib ese_top_fast.lib ese_top_slow.spef ese_top_fast.spef)
+$(TOP_HANDOFF) &: $(TOP)/stamps/handoff.sha
+	@mkdir -p $(TOP)/logs
+	ESE_CORNER=slow $(TOP_RUN) flow/ese_top/handoff.tcl 2>&1 | tee $(TOP)/logs/handoff_slow.log
+	ESE_CORNER=fast $(TOP_RUN) flow/ese_top/handoff.tcl 2>&1 | tee $(TOP)/logs/handoff_fast.log
+
+.PHONY: handoff
+handoff: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_HANDOFF) $(TOP)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ese_tile/sdc $(HANDOFF)/ese_top/sdc
+	cp $(TILE_VIEWS) $(TILE)/6_final.gds $(HANDOFF)/ese_tile/
+	mv $(HANDOFF)/ese_tile/6_final.gds $(HANDOFF)/ese_tile/ese_tile.gds
+	cp constraints/ese_tile/*.sdc $(HANDOFF)/ese_tile/sdc/
+	cp $(TOP_HANDOFF) $(TOP)/6_final.gds $(HANDOFF)/ese_top/
+	mv $(HANDOFF)/ese_top/6_final.gds $(HANDOFF)/ese_top/ese_top.gds
+	cp constraints/ese_top/*.sdc $(HANDOFF)/ese_top/sdc/
+	ls -l $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
+
 # Every level from a clean checkout, the sign-off runs and the project's own
 # checks. Each check runs even when an earlier one fails (make -k), and the
 # run fails if any of them does.
 .PHONY: signoff
 signoff:
 	$(MAKE) -k tile-signoff tile-targets tile-shift tile-power ci-fourstate \
-		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing
+		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing handoff
 
 # CI takes the top through its power grid only, which is enough for the
 # floorplan check and for early sign-off of the constraints and taps. It
