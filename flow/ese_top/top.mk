@@ -24,7 +24,8 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_SYNTH_TILE)
 TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/ese_top/base
 
-TOP_SDC := $(wildcard constraints/ese_top/*.sdc)
+# The SDCs that the stages read; the views' own SDC serves only the hand-off
+TOP_SDC := $(addprefix constraints/ese_top/,capture.sdc common.sdc func.sdc repair.sdc shift.sdc test.sdc)
 TOP_COMMON := flow/common/asap7.tcl flow/ese_top/settings.tcl flow/ese_top/geometry.tcl flow/ese_top/views.tcl
 TOP_RUN = ASAP7_USE_VT="$(TOP_VT)" TOP_TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) $(OPENROAD)
 
