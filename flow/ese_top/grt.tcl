@@ -14,7 +14,7 @@ file mkdir $report_dir
 
 # Global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 pin_access
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
