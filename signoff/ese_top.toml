@@ -152,136 +152,60 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
-  ["M9", 20.526, 23.735], ["M9", 20.526, 27.735], ["M9", 20.526, 31.735], ["M9", 20.526, 35.735],
-  ["M9", 30.216, 23.735], ["M9", 30.216, 27.735], ["M9", 30.216, 31.735], ["M9", 30.216, 35.735],
-  ["M9", 20.526, 123.735], ["M9", 20.526, 127.735], ["M9", 20.526, 131.735], ["M9", 20.526, 135.735],
-  ["M9", 30.216, 123.735], ["M9", 30.216, 127.735], ["M9", 30.216, 131.735], ["M9", 30.216, 135.735],
-  ["M9", 20.526, 223.735], ["M9", 20.526, 227.735], ["M9", 20.526, 231.735], ["M9", 20.526, 235.735],
-  ["M9", 30.216, 223.735], ["M9", 30.216, 227.735], ["M9", 30.216, 231.735], ["M9", 30.216, 235.735],
-  ["M9", 70.525, 73.735], ["M9", 70.525, 77.735], ["M9", 70.525, 81.735], ["M9", 70.525, 85.735],
-  ["M9", 80.216, 73.735], ["M9", 80.216, 77.735], ["M9", 80.216, 81.735], ["M9", 80.216, 85.735],
-  ["M9", 70.525, 173.735], ["M9", 70.525, 177.735], ["M9", 70.525, 181.735], ["M9", 70.525, 185.735],
-  ["M9", 80.216, 173.735], ["M9", 80.216, 177.735], ["M9", 80.216, 181.735], ["M9", 80.216, 185.735],
-  ["M9", 120.525, 23.735], ["M9", 120.525, 27.735], ["M9", 120.525, 31.735], ["M9", 120.525, 35.735],
-  ["M9", 130.216, 23.735], ["M9", 130.216, 27.735], ["M9", 130.216, 31.735], ["M9", 130.216, 35.735],
-  ["M9", 120.525, 123.735], ["M9", 120.525, 127.735], ["M9", 120.525, 131.735], ["M9", 120.525, 135.735],
-  ["M9", 130.216, 123.735], ["M9", 130.216, 127.735], ["M9", 130.216, 131.735], ["M9", 130.216, 135.735],
-  ["M9", 120.525, 223.735], ["M9", 120.525, 227.735], ["M9", 120.525, 231.735], ["M9", 120.525, 235.735],
-  ["M9", 130.216, 223.735], ["M9", 130.216, 227.735], ["M9", 130.216, 231.735], ["M9", 130.216, 235.735],
-  ["M9", 170.525, 73.735], ["M9", 170.525, 77.735], ["M9", 170.525, 81.735], ["M9", 170.525, 85.735],
-  ["M9", 180.216, 73.735], ["M9", 180.216, 77.735], ["M9", 180.216, 81.735], ["M9", 180.216, 85.735],
-  ["M9", 170.525, 173.735], ["M9", 170.525, 177.735], ["M9", 170.525, 181.735], ["M9", 170.525, 185.735],
-  ["M9", 180.216, 173.735], ["M9", 180.216, 177.735], ["M9", 180.216, 181.735], ["M9", 180.216, 185.735],
-  ["M9", 220.525, 23.735], ["M9", 220.525, 27.735], ["M9", 220.525, 31.735], ["M9", 220.525, 35.735],
-  ["M9", 230.216, 23.735], ["M9", 230.216, 27.735], ["M9", 230.216, 31.735], ["M9", 230.216, 35.735],
-  ["M9", 220.525, 123.735], ["M9", 220.525, 127.735], ["M9", 220.525, 131.735], ["M9", 220.525, 135.735],
-  ["M9", 230.216, 123.735], ["M9", 230.216, 127.735], ["M9", 230.216, 131.735], ["M9", 230.216, 135.735],
-  ["M9", 220.525, 223.735], ["M9", 220.525, 227.735], ["M9", 220.525, 231.735], ["M9", 220.525, 235.735],
-  ["M9", 230.216, 223.735], ["M9", 230.216, 227.735], ["M9", 230.216, 231.735], ["M9", 230.216, 235.735],
-  ["M9", 270.526, 73.735], ["M9", 270.526, 77.735], ["M9", 270.526, 81.735], ["M9", 270.526, 85.735],
-  ["M9", 280.216, 73.735], ["M9", 280.216, 77.735], ["M9", 280.216, 81.735], ["M9", 280.216, 85.735],
-  ["M9", 270.526, 173.735], ["M9", 270.526, 177.735], ["M9", 270.526, 181.735], ["M9", 270.526, 185.735],
-  ["M9", 280.216, 173.735], ["M9", 280.216, 177.735], ["M9", 280.216, 181.735], ["M9", 280.216, 185.735],
-  ["M9", 320.526, 23.735], ["M9", 320.526, 27.735], ["M9", 320.526, 31.735], ["M9", 320.526, 35.735],
-  ["M9", 330.216, 23.735], ["M9", 330.216, 27.735], ["M9", 330.216, 31.735], ["M9", 330.216, 35.735],
-  ["M9", 320.526, 123.735], ["M9", 320.526, 127.735], ["M9", 320.526, 131.735], ["M9", 320.526, 135.735],
-  ["M9", 330.216, 123.735], ["M9", 330.216, 127.735], ["M9", 330.216, 131.735], ["M9", 330.216, 135.735],
-  ["M9", 320.526, 223.735], ["M9", 320.526, 227.735], ["M9", 320.526, 231.735], ["M9", 320.526, 235.735],
-  ["M9", 330.216, 223.735], ["M9", 330.216, 227.735], ["M9", 330.216, 231.735], ["M9", 330.216, 235.735],
-  ["M9", 370.526, 73.735], ["M9", 370.526, 77.735], ["M9", 370.526, 81.735], ["M9", 370.526, 85.735],
-  ["M9", 380.216, 73.735], ["M9", 380.216, 77.735], ["M9", 380.216, 81.735], ["M9", 380.216, 85.735],
-  ["M9", 370.526, 173.735], ["M9", 370.526, 177.735], ["M9", 370.526, 181.735], ["M9", 370.526, 185.735],
-  ["M9", 380.216, 173.735], ["M9", 380.216, 177.735], ["M9", 380.216, 181.735], ["M9", 380.216, 185.735],
-  ["M9", 420.526, 23.735], ["M9", 420.526, 27.735], ["M9", 420.526, 31.735], ["M9", 420.526, 35.735],
-  ["M9", 430.216, 23.735], ["M9", 430.216, 27.735], ["M9", 430.216, 31.735], ["M9", 430.216, 35.735],
-  ["M9", 420.526, 123.735], ["M9", 420.526, 127.735], ["M9", 420.526, 131.735], ["M9", 420.526, 135.735],
-  ["M9", 430.216, 123.735], ["M9", 430.216, 127.735], ["M9", 430.216, 131.735], ["M9", 430.216, 135.735],
-  ["M9", 420.526, 223.735], ["M9", 420.526, 227.735], ["M9", 420.526, 231.735], ["M9", 420.526, 235.735],
-  ["M9", 430.216, 223.735], ["M9", 430.216, 227.735], ["M9", 430.216, 231.735], ["M9", 430.216, 235.735],
-  ["M9", 470.526, 73.735], ["M9", 470.526, 77.735], ["M9", 470.526, 81.735], ["M9", 470.526, 85.735],
-  ["M9", 480.216, 73.735], ["M9", 480.216, 77.735], ["M9", 480.216, 81.735], ["M9", 480.216, 85.735],
-  ["M9", 470.526, 173.735], ["M9", 470.526, 177.735], ["M9", 470.526, 181.735], ["M9", 470.526, 185.735],
-  ["M9", 480.216, 173.735], ["M9", 480.216, 177.735], ["M9", 480.216, 181.735], ["M9", 480.216, 185.735],
-  ["M9", 520.525, 23.735], ["M9", 520.525, 27.735], ["M9", 520.525, 31.735], ["M9", 520.525, 35.735],
-  ["M9", 530.216, 23.735], ["M9", 530.216, 27.735], ["M9", 530.216, 31.735], ["M9", 530.216, 35.735],
-  ["M9", 520.525, 123.735], ["M9", 520.525, 127.735], ["M9", 520.525, 131.735], ["M9", 520.525, 135.735],
-  ["M9", 530.216, 123.735], ["M9", 530.216, 127.735], ["M9", 530.216, 131.735], ["M9", 530.216, 135.735],
-  ["M9", 520.525, 223.735], ["M9", 520.525, 227.735], ["M9", 520.525, 231.735], ["M9", 520.525, 235.735],
-  ["M9", 530.216, 223.735], ["M9", 530.216, 227.735], ["M9", 530.216, 231.735], ["M9", 530.216, 235.735],
-  ["M9", 570.525, 73.735], ["M9", 570.525, 77.735], ["M9", 570.525, 81.735], ["M9", 570.525, 85.735],
-  ["M9", 580.216, 73.735], ["M9", 580.216, 77.735], ["M9", 580.216, 81.735], ["M9", 580.216, 85.735],
-  ["M9", 570.525, 173.735], ["M9", 570.525, 177.735], ["M9", 570.525, 181.735], ["M9", 570.525, 185.735],
-  ["M9", 580.216, 173.735], ["M9", 580.216, 177.735], ["M9", 580.216, 181.735], ["M9", 580.216, 185.735],
-  ["M9", 620.525, 23.735], ["M9", 620.525, 27.735], ["M9", 620.525, 31.735], ["M9", 620.525, 35.735],
-  ["M9", 630.216, 23.735], ["M9", 630.216, 27.735], ["M9", 630.216, 31.735], ["M9", 630.216, 35.735],
-  ["M9", 620.525, 123.735], ["M9", 620.525, 127.735], ["M9", 620.525, 131.735], ["M9", 620.525, 135.735],
-  ["M9", 630.216, 123.735], ["M9", 630.216, 127.735], ["M9", 630.216, 131.735], ["M9", 630.216, 135.735],
-  ["M9", 620.525, 223.735], ["M9", 620.525, 227.735], ["M9", 620.525, 231.735], ["M9", 620.525, 235.735],
-  ["M9", 630.216, 223.735], ["M9", 630.216, 227.735], ["M9", 630.216, 231.735], ["M9", 630.216, 235.735],
+  ["M9", 30.216, 26.055], ["M9", 30.216, 30.055], ["M9", 30.216, 34.055], ["M9", 30.216, 38.055],
+  ["M9", 40.216, 26.055], ["M9", 40.216, 30.055], ["M9", 40.216, 34.055], ["M9", 40.216, 38.055],
+  ["M9", 30.216, 126.055], ["M9", 30.216, 130.055], ["M9", 30.216, 134.055], ["M9", 30.216, 138.055],
+  ["M9", 40.216, 126.055], ["M9", 40.216, 130.055], ["M9", 40.216, 134.055], ["M9", 40.216, 138.055],
+  ["M9", 80.216, 76.055], ["M9", 80.216, 80.055], ["M9", 80.216, 84.055], ["M9", 80.216, 88.055],
+  ["M9", 90.216, 76.055], ["M9", 90.216, 80.055], ["M9", 90.216, 84.055], ["M9", 90.216, 88.055],
+  ["M9", 80.216, 176.055], ["M9", 80.216, 180.055], ["M9", 80.216, 184.055], ["M9", 80.216, 188.055],
+  ["M9", 90.216, 176.055], ["M9", 90.216, 180.055], ["M9", 90.216, 184.055], ["M9", 90.216, 188.055],
+  ["M9", 130.216, 26.055], ["M9", 130.216, 30.055], ["M9", 130.216, 34.055], ["M9", 130.216, 38.055],
+  ["M9", 140.216, 26.055], ["M9", 140.216, 30.055], ["M9", 140.216, 34.055], ["M9", 140.216, 38.055],
+  ["M9", 130.216, 126.055], ["M9", 130.216, 130.055], ["M9", 130.216, 134.055], ["M9", 130.216, 138.055],
+  ["M9", 140.216, 126.055], ["M9", 140.216, 130.055], ["M9", 140.216, 134.055], ["M9", 140.216, 138.055],
+  ["M9", 180.216, 76.055], ["M9", 180.216, 80.055], ["M9", 180.216, 84.055], ["M9", 180.216, 88.055],
+  ["M9", 190.216, 76.055], ["M9", 190.216, 80.055], ["M9", 190.216, 84.055], ["M9", 190.216, 88.055],
+  ["M9", 180.216, 176.055], ["M9", 180.216, 180.055], ["M9", 180.216, 184.055], ["M9", 180.216, 188.055],
+  ["M9", 190.216, 176.055], ["M9", 190.216, 180.055], ["M9", 190.216, 184.055], ["M9", 190.216, 188.055],
+  ["M9", 230.216, 26.055], ["M9", 230.216, 30.055], ["M9", 230.216, 34.055], ["M9", 230.216, 38.055],
+  ["M9", 240.216, 26.055], ["M9", 240.216, 30.055], ["M9", 240.216, 34.055], ["M9", 240.216, 38.055],
+  ["M9", 230.216, 126.055], ["M9", 230.216, 130.055], ["M9", 230.216, 134.055], ["M9", 230.216, 138.055],
+  ["M9", 240.216, 126.055], ["M9", 240.216, 130.055], ["M9", 240.216, 134.055], ["M9", 240.216, 138.055],
+  ["M9", 280.216, 76.055], ["M9", 280.216, 80.055], ["M9", 280.216, 84.055], ["M9", 280.216, 88.055],
+  ["M9", 290.216, 76.055], ["M9", 290.216, 80.055], ["M9", 290.216, 84.055], ["M9", 290.216, 88.055],
+  ["M9", 280.216, 176.055], ["M9", 280.216, 180.055], ["M9", 280.216, 184.055], ["M9", 280.216, 188.055],
+  ["M9", 290.216, 176.055], ["M9", 290.216, 180.055], ["M9", 290.216, 184.055], ["M9", 290.216, 188.055],
+  ["M9", 330.216, 26.055], ["M9", 330.216, 30.055], ["M9", 330.216, 34.055], ["M9", 330.216, 38.055],
+  ["M9", 340.216, 26.055], ["M9", 340.216, 30.055], ["M9", 340.216, 34.055], ["M9", 340.216, 38.055],
+  ["M9", 330.216, 126.055], ["M9", 330.216, 130.055], ["M9", 330.216, 134.055], ["M9", 330.216, 138.055],
+  ["M9", 340.216, 126.055], ["M9", 340.216, 130.055], ["M9", 340.216, 134.055], ["M9", 340.216, 138.055],
+  ["M9", 380.216, 76.055], ["M9", 380.216, 80.055], ["M9", 380.216, 84.055], ["M9", 380.216, 88.055],
+  ["M9", 390.216, 76.055], ["M9", 390.216, 80.055], ["M9", 390.216, 84.055], ["M9", 390.216, 88.055],
+  ["M9", 380.216, 176.055], ["M9", 380.216, 180.055], ["M9", 380.216, 184.055], ["M9", 380.216, 188.055],
+  ["M9", 390.216, 176.055], ["M9", 390.216, 180.055], ["M9", 390.216, 184.055], ["M9", 390.216, 188.055],
+  ["M9", 430.216, 26.055], ["M9", 430.216, 30.055], ["M9", 430.216, 34.055], ["M9", 430.216, 38.055],
+  ["M9", 440.216, 26.055], ["M9", 440.216, 30.055], ["M9", 440.216, 34.055], ["M9", 440.216, 38.055],
+  ["M9", 430.216, 126.055], ["M9", 430.216, 130.055], ["M9", 430.216, 134.055], ["M9", 430.216, 138.055],
+  ["M9", 440.216, 126.055], ["M9", 440.216, 130.055], ["M9", 440.216, 134.055], ["M9", 440.216, 138.055],
 ]
 sources.VSS = [
-  ["M9", 25.216, 73.735], ["M9", 25.216, 77.735], ["M9", 25.216, 81.735], ["M9", 25.216, 85.735],
-  ["M9", 34.026, 73.735], ["M9", 34.026, 77.735], ["M9", 34.026, 81.735], ["M9", 34.026, 85.735],
-  ["M9", 25.216, 173.735], ["M9", 25.216, 177.735], ["M9", 25.216, 181.735], ["M9", 25.216, 185.735],
-  ["M9", 34.026, 173.735], ["M9", 34.026, 177.735], ["M9", 34.026, 181.735], ["M9", 34.026, 185.735],
-  ["M9", 75.216, 23.735], ["M9", 75.216, 27.735], ["M9", 75.216, 31.735], ["M9", 75.216, 35.735],
-  ["M9", 84.025, 23.735], ["M9", 84.025, 27.735], ["M9", 84.025, 31.735], ["M9", 84.025, 35.735],
-  ["M9", 75.216, 123.735], ["M9", 75.216, 127.735], ["M9", 75.216, 131.735], ["M9", 75.216, 135.735],
-  ["M9", 84.025, 123.735], ["M9", 84.025, 127.735], ["M9", 84.025, 131.735], ["M9", 84.025, 135.735],
-  ["M9", 75.216, 223.735], ["M9", 75.216, 227.735], ["M9", 75.216, 231.735], ["M9", 75.216, 235.735],
-  ["M9", 84.025, 223.735], ["M9", 84.025, 227.735], ["M9", 84.025, 231.735], ["M9", 84.025, 235.735],
-  ["M9", 125.216, 73.735], ["M9", 125.216, 77.735], ["M9", 125.216, 81.735], ["M9", 125.216, 85.735],
-  ["M9", 134.025, 73.735], ["M9", 134.025, 77.735], ["M9", 134.025, 81.735], ["M9", 134.025, 85.735],
-  ["M9", 125.216, 173.735], ["M9", 125.216, 177.735], ["M9", 125.216, 181.735], ["M9", 125.216, 185.735],
-  ["M9", 134.025, 173.735], ["M9", 134.025, 177.735], ["M9", 134.025, 181.735], ["M9", 134.025, 185.735],
-  ["M9", 175.216, 23.735], ["M9", 175.216, 27.735], ["M9", 175.216, 31.735], ["M9", 175.216, 35.735],
-  ["M9", 184.025, 23.735], ["M9", 184.025, 27.735], ["M9", 184.025, 31.735], ["M9", 184.025, 35.735],
-  ["M9", 175.216, 123.735], ["M9", 175.216, 127.735], ["M9", 175.216, 131.735], ["M9", 175.216, 135.735],
-  ["M9", 184.025, 123.735], ["M9", 184.025, 127.735], ["M9", 184.025, 131.735], ["M9", 184.025, 135.735],
-  ["M9", 175.216, 223.735], ["M9", 175.216, 227.735], ["M9", 175.216, 231.735], ["M9", 175.216, 235.735],
-  ["M9", 184.025, 223.735], ["M9", 184.025, 227.735], ["M9", 184.025, 231.735], ["M9", 184.025, 235.735],
-  ["M9", 225.216, 73.735], ["M9", 225.216, 77.735], ["M9", 225.216, 81.735], ["M9", 225.216, 85.735],
-  ["M9", 234.025, 73.735], ["M9", 234.025, 77.735], ["M9", 234.025, 81.735], ["M9", 234.025, 85.735],
-  ["M9", 225.216, 173.735], ["M9", 225.216, 177.735], ["M9", 225.216, 181.735], ["M9", 225.216, 185.735],
-  ["M9", 234.025, 173.735], ["M9", 234.025, 177.735], ["M9", 234.025, 181.735], ["M9", 234.025, 185.735],
-  ["M9", 275.216, 23.735], ["M9", 275.216, 27.735], ["M9", 275.216, 31.735], ["M9", 275.216, 35.735],
-  ["M9", 284.026, 23.735], ["M9", 284.026, 27.735], ["M9", 284.026, 31.735], ["M9", 284.026, 35.735],
-  ["M9", 275.216, 123.735], ["M9", 275.216, 127.735], ["M9", 275.216, 131.735], ["M9", 275.216, 135.735],
-  ["M9", 284.026, 123.735], ["M9", 284.026, 127.735], ["M9", 284.026, 131.735], ["M9", 284.026, 135.735],
-  ["M9", 275.216, 223.735], ["M9", 275.216, 227.735], ["M9", 275.216, 231.735], ["M9", 275.216, 235.735],
-  ["M9", 284.026, 223.735], ["M9", 284.026, 227.735], ["M9", 284.026, 231.735], ["M9", 284.026, 235.735],
-  ["M9", 325.216, 73.735], ["M9", 325.216, 77.735], ["M9", 325.216, 81.735], ["M9", 325.216, 85.735],
-  ["M9", 334.026, 73.735], ["M9", 334.026, 77.735], ["M9", 334.026, 81.735], ["M9", 334.026, 85.735],
-  ["M9", 325.216, 173.735], ["M9", 325.216, 177.735], ["M9", 325.216, 181.735], ["M9", 325.216, 185.735],
-  ["M9", 334.026, 173.735], ["M9", 334.026, 177.735], ["M9", 334.026, 181.735], ["M9", 334.026, 185.735],
-  ["M9", 375.216, 23.735], ["M9", 375.216, 27.735], ["M9", 375.216, 31.735], ["M9", 375.216, 35.735],
-  ["M9", 384.026, 23.735], ["M9", 384.026, 27.735], ["M9", 384.026, 31.735], ["M9", 384.026, 35.735],
-  ["M9", 375.216, 123.735], ["M9", 375.216, 127.735], ["M9", 375.216, 131.735], ["M9", 375.216, 135.735],
-  ["M9", 384.026, 123.735], ["M9", 384.026, 127.735], ["M9", 384.026, 131.735], ["M9", 384.026, 135.735],
-  ["M9", 375.216, 223.735], ["M9", 375.216, 227.735], ["M9", 375.216, 231.735], ["M9", 375.216, 235.735],
-  ["M9", 384.026, 223.735], ["M9", 384.026, 227.735], ["M9", 384.026, 231.735], ["M9", 384.026, 235.735],
-  ["M9", 425.216, 73.735], ["M9", 425.216, 77.735], ["M9", 425.216, 81.735], ["M9", 425.216, 85.735],
-  ["M9", 434.026, 73.735], ["M9", 434.026, 77.735], ["M9", 434.026, 81.735], ["M9", 434.026, 85.735],
-  ["M9", 425.216, 173.735], ["M9", 425.216, 177.735], ["M9", 425.216, 181.735], ["M9", 425.216, 185.735],
-  ["M9", 434.026, 173.735], ["M9", 434.026, 177.735], ["M9", 434.026, 181.735], ["M9", 434.026, 185.735],
-  ["M9", 475.216, 23.735], ["M9", 475.216, 27.735], ["M9", 475.216, 31.735], ["M9", 475.216, 35.735],
-  ["M9", 484.026, 23.735], ["M9", 484.026, 27.735], ["M9", 484.026, 31.735], ["M9", 484.026, 35.735],
-  ["M9", 475.216, 123.735], ["M9", 475.216, 127.735], ["M9", 475.216, 131.735], ["M9", 475.216, 135.735],
-  ["M9", 484.026, 123.735], ["M9", 484.026, 127.735], ["M9", 484.026, 131.735], ["M9", 484.026, 135.735],
-  ["M9", 475.216, 223.735], ["M9", 475.216, 227.735], ["M9", 475.216, 231.735], ["M9", 475.216, 235.735],
-  ["M9", 484.026, 223.735], ["M9", 484.026, 227.735], ["M9", 484.026, 231.735], ["M9", 484.026, 235.735],
-  ["M9", 525.216, 73.735], ["M9", 525.216, 77.735], ["M9", 525.216, 81.735], ["M9", 525.216, 85.735],
-  ["M9", 534.025, 73.735], ["M9", 534.025, 77.735], ["M9", 534.025, 81.735], ["M9", 534.025, 85.735],
-  ["M9", 525.216, 173.735], ["M9", 525.216, 177.735], ["M9", 525.216, 181.735], ["M9", 525.216, 185.735],
-  ["M9", 534.025, 173.735], ["M9", 534.025, 177.735], ["M9", 534.025, 181.735], ["M9", 534.025, 185.735],
-  ["M9", 575.216, 23.735], ["M9", 575.216, 27.735], ["M9", 575.216, 31.735], ["M9", 575.216, 35.735],
-  ["M9", 584.025, 23.735], ["M9", 584.025, 27.735], ["M9", 584.025, 31.735], ["M9", 584.025, 35.735],
-  ["M9", 575.216, 123.735], ["M9", 575.216, 127.735], ["M9", 575.216, 131.735], ["M9", 575.216, 135.735],
-  ["M9", 584.025, 123.735], ["M9", 584.025, 127.735], ["M9", 584.025, 131.735], ["M9", 584.025, 135.735],
-  ["M9", 575.216, 223.735], ["M9", 575.216, 227.735], ["M9", 575.216, 231.735], ["M9", 575.216, 235.735],
-  ["M9", 584.025, 223.735], ["M9", 584.025, 227.735], ["M9", 584.025, 231.735], ["M9", 584.025, 235.735],
-  ["M9", 625.216, 73.735], ["M9", 625.216, 77.735], ["M9", 625.216, 81.735], ["M9", 625.216, 85.735],
-  ["M9", 634.025, 73.735], ["M9", 634.025, 77.735], ["M9", 634.025, 81.735], ["M9", 634.025, 85.735],
-  ["M9", 625.216, 173.735], ["M9", 625.216, 177.735], ["M9", 625.216, 181.735], ["M9", 625.216, 185.735],
-  ["M9", 634.025, 173.735], ["M9", 634.025, 177.735], ["M9", 634.025, 181.735], ["M9", 634.025, 185.735],
+  ["M9", 35.216, 76.055], ["M9", 35.216, 80.055], ["M9", 35.216, 84.055], ["M9", 35.216, 88.055],
+  ["M9", 35.216, 176.055], ["M9", 35.216, 180.055], ["M9", 35.216, 184.055], ["M9", 35.216, 188.055],
+  ["M9", 85.216, 26.055], ["M9", 85.216, 30.055], ["M9", 85.216, 34.055], ["M9", 85.216, 38.055],
+  ["M9", 85.216, 126.055], ["M9", 85.216, 130.055], ["M9", 85.216, 134.055], ["M9", 85.216, 138.055],
+  ["M9", 135.216, 76.055], ["M9", 135.216, 80.055], ["M9", 135.216, 84.055], ["M9", 135.216, 88.055],
+  ["M9", 135.216, 176.055], ["M9", 135.216, 180.055], ["M9", 135.216, 184.055], ["M9", 135.216, 188.055],
+  ["M9", 185.216, 26.055], ["M9", 185.216, 30.055], ["M9", 185.216, 34.055], ["M9", 185.216, 38.055],
+  ["M9", 185.216, 126.055], ["M9", 185.216, 130.055], ["M9", 185.216, 134.055], ["M9", 185.216, 138.055],
+  ["M9", 235.216, 76.055], ["M9", 235.216, 80.055], ["M9", 235.216, 84.055], ["M9", 235.216, 88.055],
+  ["M9", 235.216, 176.055], ["M9", 235.216, 180.055], ["M9", 235.216, 184.055], ["M9", 235.216, 188.055],
+  ["M9", 285.216, 26.055], ["M9", 285.216, 30.055], ["M9", 285.216, 34.055], ["M9", 285.216, 38.055],
+  ["M9", 285.216, 126.055], ["M9", 285.216, 130.055], ["M9", 285.216, 134.055], ["M9", 285.216, 138.055],
+  ["M9", 335.216, 76.055], ["M9", 335.216, 80.055], ["M9", 335.216, 84.055], ["M9", 335.216, 88.055],
+  ["M9", 335.216, 176.055], ["M9", 335.216, 180.055], ["M9", 335.216, 184.055], ["M9", 335.216, 188.055],
+  ["M9", 385.216, 26.055], ["M9", 385.216, 30.055], ["M9", 385.216, 34.055], ["M9", 385.216, 38.055],
+  ["M9", 385.216, 126.055], ["M9", 385.216, 130.055], ["M9", 385.216, 134.055], ["M9", 385.216, 138.055],
+  ["M9", 435.216, 76.055], ["M9", 435.216, 80.055], ["M9", 435.216, 84.055], ["M9", 435.216, 88.055],
+  ["M9", 435.216, 176.055], ["M9", 435.216, 180.055], ["M9", 435.216, 184.055], ["M9", 435.216, 188.055],
 ]
