@@ -20,9 +20,27 @@ tile   8c1247b   global route            +7.9 ps    0      +5.1 ps    0         
 tile   routed    sign-off, GDS           +46 ps     0      +0.8 ps    0         0      53.0% of 6,777 um2
 top    06c8b47   global placement        +56.3 ps   0      -175.7 ps  0         --     653.67 x 259.47 um die
 top    06c8b47   global placement        +173.7 ps  0      -77.7 ps   0         --     493.13 x 219.51 um die
+tile   d76385f   sign-off, GDS           +86.8 ps   0      +3.4 ps    0         0      57.1% of 6,283 um2
+tile   ccbb057   sign-off, GDS           +22.4 ps   0      +2.2 ps    0         0      58.6% of 6,163 um2
+top    42b73b6   global route            +5.8 ps    0      +0.3 ps    0         --     57.1% tile, SS balance
+top    1dc13a6   global route            -229.1 ps  --     -246.9 ps  0         --     stopped in repair
+top    f6096ee   global route            -1,114 ps  --     -105.7 ps  0         --     stopped in repair
+top    72d3384   global route            +6.5 ps    0      +5.0 ps    0         --     475.85 x 215.19 um die
+top    72d3384   final, GDS              -103.9 ps  -437   -4.2 ps    0         129    475.85 x 215.19 um die
 =====  ========  ======================  =========  =====  =========  ========  =====  ========================
 
 The first top row uses the two-slot tile views and the second the
 one-slot views. The top's hold misses all lie on tile to ``strobe_code``
-paths of views that have no tree yet. No level has been routed at these
-commits, so no DRC count exists yet.
+paths of views that have no tree yet. Routed rows give sign-off's figures (tile) or the flow's final report
+(top). The top's global-route rows give the flow's slack on global-route
+parasitics after repair, except where the run was stopped, where they are those before repair.
+The 42b73b6 row read the 57.1% tile's views and balanced the tree at SS
+only (the commit's scripts less the two-corner balance). The 1dc13a6 row
+is the route before the root gates moved and the f6096ee row the one
+before the layer adjustment fell from 0.25 to 0.10 (*ese_top clock tree, routing
+and sign-off*). The tile rows of d76385f and ccbb057 are in *ese_tile
+outline for the 58% utilization target*.
+
+Layout pictures: ``ese_tile_final.png`` and ``ese_top_final.png`` are the
+final stage's ``reports/final.png`` of each level, reduced with
+``convert -resize 900x -colors 64``.

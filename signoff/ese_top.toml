@@ -31,7 +31,14 @@ sdc = ["constraints/ese_top/capture.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the top's functional flops after synthesis, with SE on scan_en and SI on their own QN until the chains are stitched, which puts the top's segments between scan_in and the tiles"
+reason = "scan flops replace the top's functional flops after synthesis, with SE on scan_en and SI on their own QN until the chains are stitched, which puts the top's segments between scan_in and the tiles' scan_in pins"
+
+# AHB-Lite: HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and
+# BUSY, which both get a zero-wait OKAY and no action
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and IDLE and BUSY alike, so only HTRANS[1] is read"
 
 # Port budgets that the specification leaves to the implementation. The
 # pattern sequencer and the tester's clock control sample pat_batch,
@@ -123,12 +130,6 @@ scheme = "qualified"
 from = ["u_cdc.fabric_rdata", "u_cdc.fabric_error"]
 modes = ["func"]
 reason = "the response is held in core registers from ack until the request falls, and the fabric reads it only behind the synchronized ack"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tile_*.scan_out"]
-modes = ["func", "capture"]
-reason = "the placed tile's views give its chain outputs no arcs until its chains are stitched, so they read as unclocked; scan_out is sampled only in shift"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -91,6 +91,10 @@ proc tile_insertion {corner} {
   return $insertion
 }
 
+# The arrivals are read off the timer's paths, which a report brings up to date
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set summary [open $report_dir/final_summary.rpt w]
 puts $summary "ese_top routed, extracted parasitics, func.sdc"
 foreach corner $corners {

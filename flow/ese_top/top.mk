@@ -27,7 +27,7 @@ TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/ese_top/base
 # The SDCs that the stages read; the views' own SDC serves only the hand-off
 TOP_SDC := $(addprefix constraints/ese_top/,capture.sdc common.sdc func.sdc repair.sdc shift.sdc test.sdc)
 TOP_COMMON := flow/common/asap7.tcl flow/ese_top/settings.tcl flow/ese_top/geometry.tcl flow/ese_top/views.tcl
-TOP_RUN = ASAP7_USE_VT="$(TOP_VT)" TOP_TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) $(OPENROAD)
+TOP_RUN = ASAP7_USE_VT="$(TOP_VT)" TOP_TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) QT_QPA_PLATFORM=offscreen $(OPENROAD)
 
 $(TOP)/stamps/synth.sha: private STAMP_TEXT = $(TOP_VT) $(TOP_DONT_USE) $(TOP_SYNTH_TILE)
 $(TOP)/stamps/synth.sha: $(TOP_SYNTH_RTL) flow/ese_top/config.mk constraints/ese_top/func.sdc $(TOP_SYNTH_VIEWS) FORCE

@@ -9,41 +9,45 @@ with an AHB-Lite slave, the repeat sequencer, the batch swap and six
 256x128 SRAMs. The specification is in `doc/` (start with
 `doc/specification.rst` and `doc/interface.rst`).
 
-![ese_top after global placement: tiles in two rows, SRAMs and shared logic in the spine](runs/ese_top_place.png)
+![ese_top routed: tiles in two rows, SRAMs and shared logic in the spine](runs/ese_top_final.png)
 
-The design is **not signed off**. RTL, testbench and constraints are
-done, both levels are placed, and the tile is routed with a GDS: its
-whole sign-off run passed 25 checks and failed `gatesim` and `record`
-(see `signoff/pending`). The top's tree, routing, GDS and sign-off are
-the open work.
+The design is **not signed off**. The tile signs off: its whole
+`signoff run` gave SIGNOFF PASS (27 checks, commit 1dc13a6), and the
+project's own checks of the tile pass (utilization 58.6%, shift
+simulation, idle ratio, shift IR, chains, SLVT share, hold buffers). The
+top is routed to GDS for the first time (commit 72d3384) with router
+markers left at the north tiles' pin edge, and its sign-off and own
+checks are the open work (see Open items and `signoff/pending`).
 
 ## Targets
 
-Figures come from commit 0a2289b (testbench), 06c8b47 (top layout) and
-the routed one-slot tile of the last commit's scripts, each from the run
-given. "Ideal" means before the clock
-tree.
+Bench figures come from the testbench at commit 0a2289b and again from
+the tile's whole sign-off run at commit 1dc13a6 (the same values). Tile
+figures come from that run (`runs/ese_tile_signoff.rst`); top figures
+from the runs named.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| tag to strobe code | at most 5 cycles | 3 | bench `test=workload` |
-| repeat end to every strobe code | at most 8 cycles | 7 | bench `test=workload` |
-| compare results accepted | 100% | 100% | bench `test=workload` |
-| batch swap | at most 40 cycles | 19 | bench `test=workload` |
-| full-range bisection | at most 11 repeats | 11 | bench `test=workload` |
-| tile setup, every mode and corner | met | +46 ps (func, SS), routed, sign-off | `runs/ese_tile_signoff.rst` |
-| top setup at 1.0 ns, SS | met | +173.7 ps, ideal, placed | `runs/ese_top_place.rst` |
-| hold, every mode and corner | met | tile +0.8 ps (FF), routed, sign-off; top open, -77.7 ps with ideal clocks and tile views without a tree | `runs/ese_tile_signoff.rst`, `runs/ese_top_place.rst` |
-| tile utilization, routed | 58% | 53.0% without fill, missed | `runs/ese_tile_signoff.rst` |
-| top channels | at most 12 um | 5.94 um | `make top-check` |
-| SLVT share, each level | at most 25% | 0% tile, 0% top (placed) | placement summaries |
-| static IR, tile share | 0.5% | 0.096%, routed, sign-off (functional workload) | `runs/ese_tile_signoff.rst` |
-| static IR, top share | 1.9% | 1.47% at 0.70 V, about 1.7% at 0.63 V, estimate | `runs/ese_top_place.rst` |
-| idle power | at most 15% of full load | not measured yet | |
-| hold buffers | under 8% of cell area | tile 2.63%; top not built | `runs/ese_tile_signoff.rst` |
-| scan chains | at most 32, within 5% | tile's four chains 1,068 to 1,069 flops; top segments not stitched | `runs/ese_tile_chains.rst` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
+| target | limit | tile | top | run |
+|---|---|---|---|---|
+| tag to strobe code | at most 5 cycles | 3 | | bench `test=workload` |
+| repeat end to every strobe code | at most 8 cycles | 7 | | bench `test=workload` |
+| compare results accepted | 100% | 100% | | bench `test=workload` |
+| batch swap | at most 40 cycles | 19 | | bench `test=workload` |
+| full-range bisection | at most 11 repeats | 11 | | bench `test=workload` |
+| setup, every mode, SS | met | +22.4 ps (func) | -103.9 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
+| hold, every mode, FF | met | +2.2 ps | -4.2 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
+| tile utilization, routed | 58% | 58.6% | | `make tile-targets` |
+| top channels | at most 12 um | | 5.94 um | `make top-check` |
+| SLVT share | at most 25% | 0% | 0% | `make tile-targets`, final summary |
+| hold buffers | under 8% of cell area | 3.14% | 4.37% | `make tile-targets`, final summary |
+| idle power | at most 15% of full load | 0.17% | not measured | `make tile-power` |
+| static IR, functional | tile 0.5%, top 1.9% | 0.36% | not measured yet | tile sign-off |
+| static IR, shift | tile 0.5%, top 1.9% | 0.088% | not measured | `make tile-power` |
+| scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, shift simulation |
+| shift simulation, final netlist | passes | passes | passes (32 chains, 71,952 bits, capture order 0 to 3 then top) | `make tile-shift`, `make top-shift` |
+| flat timing, both netlists and SPEFs | met | | func: setup -103.5 ps SS, hold -29.5 ps; shift: setup -134.9 ps, hold -658.8 ps; missed | `make flat-timing` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | | `signoff --only mutants` |
+| coverage | 90% lines and branches | 100% and 100% | | `signoff --only coverage` |
+
 
 Figures that rest on the SRAM power of 2.5 mW a macro are estimates.
 
@@ -51,10 +55,8 @@ Figures that rest on the SRAM power of 2.5 mW a macro are estimates.
 
 The first tile synthesis gave 42,554 cells at two slots a pin against a
 planned 25,000, and 22,793 at one slot, so `SLOTS` is 1
-(`rtl/ese_pkg.sv`). The placed tile has 23,249 cells in 117.72 x
-58.86 um, and the top 16,084 cells (6,368 of them buffers, most of them
-port buffers) in a 493.13 x 219.51 um die. That is about 201,000 cells
-over all levels. The signoff limits file of the tile states a planned
+(`rtl/ese_pkg.sv`). The routed tile has 25,441 cells in 112.32 x
+56.16 um. The routed top (commit 72d3384) is 475.85 x 215.19 um. The signoff limits file of the tile states a planned
 size of 50,000 cells, twice the requirements' 25,000; the size check
 passes either way.
 
@@ -65,57 +67,94 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, a structural check of the AHB request
-registers, the four-state check of the control outputs after reset, `signoff run signoff/ese_top.toml --only
-lock,design,bench,mutants,coverage`, the tile flow through global
+registers, the four-state check of the control outputs after reset,
+`signoff run signoff/ese_top.toml --only lock,design,bench,mutants,coverage`
+(coverage included), the tile flow through global
 placement with its floorplan check and `signoff run --early`, and the top
 flow through its power grid with its floorplan check and `signoff run
---early`. It took 18 minutes on 4 threads in a clean checkout of commit
-566db70.
+--early`. It passed in 22 minutes on 4 threads in a clean clone of
+commit f1ffb19, beside an 8-thread routing run.
 
-Other targets: `make tile-place tile-report tile-ir tile-abstract`,
-`make top-place top-check top-early`. Every stage writes a database under
-`build/` and reruns only when the content of its inputs changes.
+    make signoff THREADS=8
+
+rebuilds both levels from the checkout to GDS and runs, level by level,
+the whole `signoff run`, the project's own checks and the hand-off views
+(`make handoff`, into `build/handoff/`). It runs outside CI. Its parts
+can be run alone:
+
+| target | what it runs |
+|---|---|
+| `tile-signoff`, `top-signoff` | the whole `signoff run` of a level |
+| `tile-targets`, `top-targets` | utilization (tile), SLVT share and hold-buffer area (`scripts/check_layout_targets.tcl`) |
+| `tile-chains`, `top-chain-check` | chain tracing and balance (`scripts/check_chains.tcl`) |
+| `tile-shift`, `top-shift` | shift, capture and unload through every chain of the final netlist with the staggered pulses (`scripts/check_shift_sim.sh`, Verilator) |
+| `tile-power`, `top-power` | sign-off's power and IR runs for the sustained search, the idle run and the shift run, and the idle-to-full ratio and shift IR (`scripts/check_power.tcl`) |
+| `flat-timing` | both levels' netlists and SPEFs in one session, every mode at both corners (`scripts/check_flat_timing.sh`) |
+| `top-check-routed` | channels, pin sides, macro orientation and layers on the routed top |
+| `ci-fourstate` | the four-state check in Icarus |
+| `handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels |
+
+No SDC sets a clock-path slew limit, so no slew script is needed; the
+sign-off command's own clock slew check applies. Every stage writes a
+database under `build/` and reruns only when the content of its inputs
+changes. `THREADS` is pinned per run (8 for the figures here), since
+detailed routing repeats exactly only at a fixed thread count.
 
 Tools needed, as installed on the build machine: `signoff` 1.6d (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, KLayout, Python 3 with pytest.
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
+pytest, and tclsh with tcllib.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | testbench, Python reference model, vector set written by `model/gen_cases.py` |
+| `tb/`, `model/`, `tests/cases/` | testbenches, Python reference model, vector set written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | ORFS synthesis settings and the project's own stage scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
 
+## RTL
+
+The RTL has not changed since commit 8e06a8e, and no run of this
+pass called for a change: the tile signs off on it, and the top's misses
+so far lie in the layout. RTL freeze is not declared yet, because the
+top's whole sign-off run has not finished on a routed top (see Open
+items). Coverage is 100% of lines and branches (`signoff --only
+coverage`, in CI).
+
 ## Open items
 
-- The top's tree, routing, fill, GDS, views and whole `signoff run`; the
-  top still places against the tile's placement views, and should move
-  to the routed views (`make tile-views`), whose clock insertion is
-  213 ps at SS against the planned 150 ps.
-- The tile's `gatesim` miss: the bench has since been corrected (scan
-  data on the pin-edge registers in test modes) but the netlist run was
-  not repeated; `record` waits for a passing run. Routed utilization is
-  53.0% against 58%, because the outline left more room for growth than
-  the tree and repair used.
-- Top scan segments are not stitched; the chain balance is not measured.
-- Hold: all misses at the top come from tile views without a tree.
-- Idle-to-full-load power ratio, shift IR, hold-buffer share, the shift
-  simulation through every chain on the final netlist and flat timing
-  across the hierarchy: not yet written or run. The four-state check of
-  the control outputs after reset (`scripts/check_fourstate.sh`, in CI)
-  runs on the RTL only; it fails on a copy of the RTL without the reset
-  of `pat_batch_valid`.
-- The IR estimate is computed at 0.70 V, not the slow corner's 0.63 V.
-- Four mutants survive with no port-visible difference found: 8
-  (`LAST_SWAP` one higher, which the specification bounds but does not
-  fix), 10 and 99 (differ only for a core reset shorter than its
-  minimum), 103 (a clock gate held open, power only).
+- The routed top keeps 114 to 124 detailed-route markers, all on M5 at
+  y = 208.3 um along the north tiles' pin edge, between pin-bus nets and
+  VSS (`runs/ese_top_route.rst`). The next pass must look at the top's
+  M5 straps where they meet the tiles' M5 pins before anything else.
+- The top's whole `signoff run`, `make top-power` (idle ratio and shift
+  IR), `make top-shift` on the final netlist, `make flat-timing` and
+  `make handoff` have not finished on a routed top; see
+  `signoff/pending` for what each stands at.
+- The top's tree is balanced against the tile's views within 9 ps on the
+  mean of SS and FF (8.5 ps early at SS, 8.0 ps late at FF), but the
+  tile's insertion delay is 219 ps at SS against the planned 150 ps, so
+  the top's registers sit about 545 ps from `clk`.
+- The tile's global-route stage reads its SDC before any parasitics
+  exist, so its port references there come from an unrouted tree (the
+  top's stage was fixed; the tile still signs off, and was left so that
+  its views stay those the top was built on).
+- The top's placement figures in `runs/ese_top_place.rst` date from
+  before the flow read the mended clock-gate view, so they left the top's
+  own registers untimed.
+- The top's VSS bumps each cover one M9 strap of their rail and the VDD
+  bumps two, so VSS has half the feed points (72 against 144).
+- Four mutants of the top's bench survive with no port-visible difference
+  found: 8 (`LAST_SWAP` one higher, which the specification bounds but
+  does not fix), 10 and 99 (differ only for a core reset shorter than its
+  minimum), 103 (a clock gate held open, power only). The tile's run
+  reports survivors 2, 4, 14, 95 and 105 within its 90% score.
 - The tile limits file states 50,000 planned cells against the
-  requirements' 25,000.
+  requirements' 25,000, a misstatement of the limit; the size check
+  passes either way.
