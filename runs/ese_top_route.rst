@@ -157,9 +157,58 @@ through the fabric clock mux and the flow repairs only the functional
 view, where that mux passes ``hclk``. The capture rows had not finished
 when this record was written.
 
+Whole sign-off run, first results
+---------------------------------
+
+``signoff run -j 8 signoff/ese_top.toml --out build/ese_top/signoff_full``
+on the routed top (commit 3319327). Checks that had reported when this
+record was written:
+
+============  ======  ==========================================================
+check         result  first failing item
+============  ======  ==========================================================
+lock, size,   pass
+design,
+bench,
+coverage,
+gatesim,
+placement,
+power,
+crossings,
+grid,
+exceptions,
+constrained,
+sdc, macros,
+ir
+structure     fail    ``ahb_htrans[0]`` unread; since listed under ``[[allow]]``
+                      (``--only structure`` then passed)
+equiv, rtl    fail    the 32 tile ``scan_in`` pins that the top's segments feed
+                      (a ``tool:`` row in ``signoff/pending``)
+electrical    fail    slew 0.3585 ns against 0.32 at ``u_settings_3.wdata_q[42]``
+slack         fail    setup -103.5 ps (func SS), hold -4.2 ps (func FF), shift
+                      hold -658.9 ps on fabric SI pins, shift setup -200.1 ps
+                      from ``u_cdc.core_wdata[14]`` into ``u_tile_0/scan_in[0]``
+lvs           fail    one short of VSS to three signal nets (the M5 markers)
+clocks        fail    clock slew 108.7 ps at ``u_reset_sync.sync_q[0]`` (TT);
+                      port skew of the fabric flops in shift, 0.607 ns
+============  ======  ==========================================================
+
+Sign-off's power run of the sustained search gives 77.4 mW (69.2 mW of
+it in the tiles and SRAMs) and 0.93% of IR drop (6.49 mV) against 1.9%.
+
+The shift misses have one cause. In test modes the 110 fabric flops take
+the top's pulse through the fabric clock mux after ``hclk``'s own tree,
+about 0.6 ns after the top's other flops, and the flow repairs only the
+functional view. The chain stage also put the fabric flops at the head of
+chains 0 and 1, whose tile (group 0) captures 1 ns after the top's pulse,
+where a tile of group 3 would give 4 ns.
+
 Not yet done
 ------------
 
-An ECO round of setup and hold repair on the routed database, the M5
-markers at the north pin edge, and the whole sign-off run with the
-project's own top checks, whose state stands in ``signoff/pending``.
+The rest of the whole run (routing, drc, mutants, levels, record), an ECO
+round of setup, hold and slew repair on the routed database, the M5
+markers at the north pin edge, the fabric clock's balance in test modes,
+a functional exception for ``scan_in`` to the SI pins, the top's idle and
+shift power runs (``make top-power``), and the hand-off views. What each
+stands at is in ``signoff/pending``.

@@ -40,7 +40,7 @@ from the runs named.
 | SLVT share | at most 25% | 0% | 0% | `make tile-targets`, final summary |
 | hold buffers | under 8% of cell area | 3.14% | 4.37% | `make tile-targets`, final summary |
 | idle power | at most 15% of full load | 0.17% | not measured | `make tile-power` |
-| static IR, functional | tile 0.5%, top 1.9% | 0.36% | not measured yet | tile sign-off |
+| static IR, functional | tile 0.5%, top 1.9% | 0.36% | 0.93% (6.49 mV), estimate | tile sign-off; top sign-off's `ir` |
 | static IR, shift | tile 0.5%, top 1.9% | 0.088% | not measured | `make tile-power` |
 | scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, shift simulation |
 | shift simulation, final netlist | passes | passes | passes (32 chains, 71,952 bits, capture order 0 to 3 then top) | `make tile-shift`, `make top-shift` |
@@ -49,7 +49,10 @@ from the runs named.
 | coverage | 90% lines and branches | 100% and 100% | | `signoff --only coverage` |
 
 
-Figures that rest on the SRAM power of 2.5 mW a macro are estimates.
+Figures that rest on the SRAM power of 2.5 mW a macro are estimates. The
+top's sustained search draws 77.4 mW in sign-off's power run, 69.2 mW of
+it in the eight tiles (6.54 mW each from the tile's own run) and the six
+SRAMs (2.5 mW each), so the top's IR figure is an estimate.
 
 ## Sizes
 
