@@ -149,7 +149,10 @@ shift     SS      -134.9 (-134.9, 1)     -658.8 (-55,053, 92)
 shift     FF      +295.1                 -390.0 (-33,167, 96)
 ========  ======  =====================  =====================
 
-The functional hold misses run through the tiles' pins, up to -24.5 ps at
+Every session also failed its annotation check: 5,045 drivers had no full
+parasitics, so these figures rest on partly estimated wires, and that
+fault of the flat session (or of the SPEFs) is open. The functional hold
+misses run through the tiles' pins, up to -24.5 ps at
 FF, where the tiles' views had shown the top +5.7 ps. The shift hold
 misses end on the SI pins of the 110 fabric flops from ``scan_in`` and
 the core flops, because in test modes those flops take the top's pulse
@@ -203,12 +206,29 @@ functional view. The chain stage also put the fabric flops at the head of
 chains 0 and 1, whose tile (group 0) captures 1 ns after the top's pulse,
 where a tile of group 3 would give 4 ns.
 
+``make top-targets`` passes (SLVT 0.00% of 18,136 cells, hold buffers
+4.37% of the cell area), ``make top-chain-check`` passes (32 chains of
+1,138 to 1,139 flops, 0.09% apart) and ``make top-check-routed`` passes.
+The top's power runs (``build/power/ese_top_*``, then
+``scripts/check_power.tcl``) give::
+
+   ese_top  full load   8.1786 mW, idle   5.7493 mW (standard cells)
+   chip     full load  60.4693 mW, idle   5.8359 mW (with 8 tiles)
+   chip     idle / full load   9.65% (at most 15%)
+   ese_top  shift IR drop   0.5834% (at most 1.9%), IR check pass
+
+The top's own cells keep 70% of their power when idle, because the top's
+root gate is always open in ``func``; the tiles' gates close.
+``make handoff`` wrote both levels' GDS, LEF, Liberty, netlist, SPEF and
+SDC into ``build/handoff/``. Sign-off's ``routing`` check found the same
+markers as the router (60 shorts, 38 spacing, 31 end-of-line keep-out on
+M5) and ``mutants`` passed.
+
 Not yet done
 ------------
 
-The rest of the whole run (routing, drc, mutants, levels, record), an ECO
+The rest of the whole run (drc, levels, record), an ECO
 round of setup, hold and slew repair on the routed database, the M5
 markers at the north pin edge, the fabric clock's balance in test modes,
-a functional exception for ``scan_in`` to the SI pins, the top's idle and
-shift power runs (``make top-power``), and the hand-off views. What each
+and a functional exception for ``scan_in`` to the SI pins. What each
 stands at is in ``signoff/pending``.

@@ -36,13 +36,13 @@ from the runs named.
 | setup, every mode, SS | met | +22.4 ps (func) | -103.9 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
 | hold, every mode, FF | met | +2.2 ps | -4.2 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
 | tile utilization, routed | 58% | 58.6% | | `make tile-targets` |
-| top channels | at most 12 um | | 5.94 um | `make top-check` |
-| SLVT share | at most 25% | 0% | 0% | `make tile-targets`, final summary |
-| hold buffers | under 8% of cell area | 3.14% | 4.37% | `make tile-targets`, final summary |
-| idle power | at most 15% of full load | 0.17% | not measured | `make tile-power` |
+| top channels | at most 12 um | | 5.94 um | `make top-check-routed` |
+| SLVT share | at most 25% | 0% | 0% | `make tile-targets`, `make top-targets` |
+| hold buffers | under 8% of cell area | 3.14% | 4.37% | `make tile-targets`, `make top-targets` |
+| idle power | at most 15% of full load | 0.17% | 9.65% of the chip (top and 8 tiles) | `make tile-power`, `make top-power` |
 | static IR, functional | tile 0.5%, top 1.9% | 0.36% | 0.93% (6.49 mV), estimate | tile sign-off; top sign-off's `ir` |
-| static IR, shift | tile 0.5%, top 1.9% | 0.088% | not measured | `make tile-power` |
-| scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, shift simulation |
+| static IR, shift | tile 0.5%, top 1.9% | 0.088% | 0.58% | `make tile-power`, `make top-power` |
+| scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, `make top-chain-check` |
 | shift simulation, final netlist | passes | passes | passes (32 chains, 71,952 bits, capture order 0 to 3 then top) | `make tile-shift`, `make top-shift` |
 | flat timing, both netlists and SPEFs | met | | func: setup -103.5 ps SS, hold -29.5 ps; shift: setup -134.9 ps, hold -658.8 ps; missed | `make flat-timing` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | | `signoff --only mutants` |
@@ -136,10 +136,18 @@ coverage`, in CI).
   y = 208.3 um along the north tiles' pin edge, between pin-bus nets and
   VSS (`runs/ese_top_route.rst`). The next pass must look at the top's
   M5 straps where they meet the tiles' M5 pins before anything else.
-- The top's whole `signoff run`, `make top-power` (idle ratio and shift
-  IR), `make top-shift` on the final netlist, `make flat-timing` and
-  `make handoff` have not finished on a routed top; see
-  `signoff/pending` for what each stands at.
+- The top's whole `signoff run` fails on routing, lvs, slack,
+  electrical and clocks, and on equiv and rtl for a reason of the
+  command's (the tile pins that the top's chain segments feed; a `tool:`
+  row). Flat timing fails too. Each figure is in `signoff/pending` and
+  `runs/ese_top_route.rst`. The next pass: the M5 markers at the north
+  pin edge, the fabric clock's balance in test modes (0.6 ns late, which
+  makes the shift hold and port-skew misses), the fabric flops' place in
+  the chains, a functional exception for `scan_in` to SI pins, and an ECO
+  round of setup, hold and slew repair.
+- `make handoff` wrote both levels' views into `build/handoff/` from the
+  routed top; `make signoff` has not been run end to end from a clean
+  checkout.
 - The top's tree is balanced against the tile's views within 9 ps on the
   mean of SS and FF (8.5 ps early at SS, 8.0 ps late at FF), but the
   tile's insertion delay is 219 ps at SS against the planned 150 ps, so
