@@ -123,11 +123,12 @@ pytest, and tclsh with tcllib.
 
 ## RTL
 
-The RTL has not changed since commit 8e06a8e, and no run of this
-pass called for a change: the tile signs off on it, and the top's misses
-so far lie in the layout. RTL freeze is not declared yet, because the
-top's whole sign-off run has not finished on a routed top (see Open
-items). Coverage is 100% of lines and branches (`signoff --only
+RTL freeze is declared at commit 8e06a8e, the last change to `rtl/`. The
+runs of the first full pass (the tile's sign-off, which passes, and the
+top's routed sign-off, whose misses lie in the layout, the clock balance
+and the constraints) called for no RTL change. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. Coverage is 100% of lines and branches (`signoff --only
 coverage`, in CI).
 
 ## Open items
