@@ -160,12 +160,16 @@ through the fabric clock mux and the flow repairs only the functional
 view, where that mux passes ``hclk``. The capture rows had not finished
 when this record was written.
 
-Whole sign-off run, first results
----------------------------------
+Whole sign-off run
+------------------
 
 ``signoff run -j 8 signoff/ese_top.toml --out build/ese_top/signoff_full``
-on the routed top (commit 3319327). Checks that had reported when this
-record was written:
+on the routed top (commit 3319327), 31 minutes::
+
+   SIGNOFF FAIL ese_top (not signed off): 20 passed; failed: equiv, rtl, structure, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The passing checks also include parasitics, corners, mutants, levels (on
+the tile's passing run) and goals. The failing ones:
 
 ============  ======  ==========================================================
 check         result  first failing item
@@ -192,6 +196,9 @@ slack         fail    setup -103.5 ps (func SS), hold -4.2 ps (func FF), shift
                       hold -658.9 ps on fabric SI pins, shift setup -200.1 ps
                       from ``u_cdc.core_wdata[14]`` into ``u_tile_0/scan_in[0]``
 lvs           fail    one short of VSS to three signal nets (the M5 markers)
+routing       fail    60 shorts, 38 spacing and 31 end-of-line markers on M5
+drc           fail    47 of M5.AUX.3 (M5 may not bend) at y = 208.30 um
+record        fail    no ``ese_top`` row in ``runs/signoff.csv`` yet
 clocks        fail    clock slew 108.7 ps at ``u_reset_sync.sync_q[0]`` (TT);
                       port skew of the fabric flops in shift, 0.607 ns
 ============  ======  ==========================================================
@@ -220,14 +227,12 @@ The top's power runs (``build/power/ese_top_*``, then
 The top's own cells keep 70% of their power when idle, because the top's
 root gate is always open in ``func``; the tiles' gates close.
 ``make handoff`` wrote both levels' GDS, LEF, Liberty, netlist, SPEF and
-SDC into ``build/handoff/``. Sign-off's ``routing`` check found the same
-markers as the router (60 shorts, 38 spacing, 31 end-of-line keep-out on
-M5) and ``mutants`` passed.
+SDC into ``build/handoff/``.
 
 Not yet done
 ------------
 
-The rest of the whole run (drc, levels, record), an ECO
+An ECO
 round of setup, hold and slew repair on the routed database, the M5
 markers at the north pin edge, the fabric clock's balance in test modes,
 and a functional exception for ``scan_in`` to the SI pins. What each

@@ -137,8 +137,9 @@ coverage`, in CI).
   y = 208.3 um along the north tiles' pin edge, between pin-bus nets and
   VSS (`runs/ese_top_route.rst`). The next pass must look at the top's
   M5 straps where they meet the tiles' M5 pins before anything else.
-- The top's whole `signoff run` fails on routing, lvs, slack,
-  electrical and clocks, and on equiv and rtl for a reason of the
+- The top's whole `signoff run` (commit 3319327) passes 20 checks and
+  fails on routing, drc, lvs, slack, electrical, clocks and record, and
+  on equiv and rtl for a reason of the
   command's (the tile pins that the top's chain segments feed; a `tool:`
   row). Flat timing fails too. Each figure is in `signoff/pending` and
   `runs/ese_top_route.rst`. The next pass: the M5 markers at the north
