@@ -16,8 +16,10 @@ The design is **not signed off**. The tile signs off: its whole
 project's own checks of the tile pass (utilization 58.6%, shift
 simulation, idle ratio, shift IR, chains, SLVT share, hold buffers). The
 top is routed to GDS for the first time (commit 72d3384) with router
-markers left at the north tiles' pin edge, and its sign-off and own
-checks are the open work (see Open items and `signoff/pending`).
+markers left at the north tiles' pin edge. Its whole sign-off run passes
+20 checks and fails 10, and of its own checks the shift simulation,
+chains, layout targets, idle ratio and shift IR pass while flat timing
+fails (see Open items and `signoff/pending`).
 
 ## Targets
 
@@ -33,8 +35,8 @@ from the runs named.
 | compare results accepted | 100% | 100% | | bench `test=workload` |
 | batch swap | at most 40 cycles | 19 | | bench `test=workload` |
 | full-range bisection | at most 11 repeats | 11 | | bench `test=workload` |
-| setup, every mode, SS | met | +22.4 ps (func) | -103.9 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
-| hold, every mode, FF | met | +2.2 ps | -4.2 ps (func, flow's final report), missed | tile sign-off; `runs/ese_top_route.rst` |
+| setup, every mode, SS | met | +22.4 ps (func) | -103.5 ps (func), -200.1 ps (shift), missed | tile and top sign-off (`runs/ese_top_route.rst`) |
+| hold, every mode and corner | met | +2.2 ps | -4.2 ps (func FF), -658.9 ps (shift SS), missed | tile and top sign-off |
 | tile utilization, routed | 58% | 58.6% | | `make tile-targets` |
 | top channels | at most 12 um | | 5.94 um | `make top-check-routed` |
 | SLVT share | at most 25% | 0% | 0% | `make tile-targets`, `make top-targets` |
@@ -45,8 +47,8 @@ from the runs named.
 | scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, `make top-chain-check` |
 | shift simulation, final netlist | passes | passes | passes (32 chains, 71,952 bits, capture order 0 to 3 then top) | `make tile-shift`, `make top-shift` |
 | flat timing, both netlists and SPEFs | met | | func: setup -103.5 ps SS, hold -29.5 ps; shift: setup -134.9 ps, hold -658.8 ps; missed | `make flat-timing` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | | `signoff --only mutants` |
-| coverage | 90% lines and branches | 100% and 100% | | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 | 90% and 90% | 28 of 30, 18 of 20 | tile and top sign-off |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% | tile and top sign-off |
 
 
 Figures that rest on the SRAM power of 2.5 mW a macro are estimates. The
