@@ -61,7 +61,7 @@ SRAMs (2.5 mW each), so the top's IR figure is an estimate.
 The first tile synthesis gave 42,554 cells at two slots a pin against a
 planned 25,000, and 22,793 at one slot, so `SLOTS` is 1
 (`rtl/ese_pkg.sv`). The routed tile has 25,441 cells in 112.32 x
-56.16 um. The routed top (commit 72d3384) is 475.85 x 215.19 um. The signoff limits file of the tile states a planned
+56.16 um. The routed top (commit 72d3384) is 475.85 x 215.19 um with 18,136 cells, and the top's sign-off run counts 184,564 cells over all levels (`all_levels_cells`). The signoff limits file of the tile states a planned
 size of 50,000 cells, twice the requirements' 25,000; the size check
 passes either way.
 
