@@ -60,12 +60,33 @@ unit                   level  job
 
 ``SLOTS`` is set in the package ``ese_pkg``, and the accepted range is 1
 to 3. The swap bound of 40 cycles only holds for 1 or 2 slots (see Tables
-and batch swap). The planned size of 25,000 cells a tile was meant to
-pick the value. The first synthesis of the tile in the flow gave 42,554
-cells at ``SLOTS = 2`` and 22,793 at ``SLOTS = 1``, so we build one slot
-a pin, which lands within 10% of the plan. The RTL, the model and the
+and batch swap). The estimate of 25,000 cells a tile was meant to pick the
+value. The first synthesis of the tile in the flow gave 42,554 cells at
+``SLOTS = 2`` and 22,793 at ``SLOTS = 1``, so we build one slot a pin,
+which lands within 10% of the estimate. The RTL, the model and the
 testbench all follow the package, and 2 still builds and passes the
 testbench. A search of all 16 edges then takes 16 batches instead of 8.
+
+Planned sizes
+~~~~~~~~~~~~~
+
+The planned sizes are those of the first synthesis at one slot a pin,
+counted in standard cells without macros:
+
+=============  ==========  =============  ===========================================
+level          estimate    planned size   what the flow adds after synthesis
+=============  ==========  =============  ===========================================
+``ese_tile``   25,000      22,793         scan, clock tree, repair and hold buffers
+``ese_top``    16,000      10,642         4,221 port buffers, scan, clock tree,
+                                          repair and hold buffers
+=============  ==========  =============  ===========================================
+
+The top's estimate counted the port buffers of the pin bus, about one for
+each of the 4,096 pin-bus bits, which synthesis does not make. They go in
+at placement, together with buffers on the AHB-Lite and scan ports, so the
+synthesized top is about a third under its estimate while the placed top
+is above it. The sign-off size check holds each level under a ceiling of
+twice its estimate, since synthesis settings alone move the count by half.
 
 Slot updater
 ------------

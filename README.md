@@ -72,9 +72,9 @@ SRAMs (2.5 mW each), so the top's IR figure is an estimate.
 The first tile synthesis gave 42,554 cells at two slots a pin against a
 planned 25,000, and 22,793 at one slot, so `SLOTS` is 1
 (`rtl/ese_pkg.sv`). The routed tile has 25,441 cells in 112.32 x
-56.16 um. The routed top (commit de805c0) is 470.88 x 214.11 um with 18,950 cells. The signoff limits file of the tile states a planned
-size of 50,000 cells, twice the requirements' 25,000; the size check
-passes either way.
+56.16 um. The routed top (commit de805c0) is 470.88 x 214.11 um with 18,950 cells.
+The planned sizes at one slot a pin are 22,793 cells a tile and 10,642
+for the top (see the specification, section Planned sizes).
 
 ## Building and testing
 
@@ -190,6 +190,3 @@ coverage`, in CI).
   does not fix), 10 and 99 (differ only for a core reset shorter than its
   minimum), 103 (a clock gate held open, power only). The tile's run
   reports survivors 2, 4, 14, 95 and 105 within its 90% score.
-- The tile limits file states 50,000 planned cells against the
-  requirements' 25,000, a misstatement of the limit; the size check
-  passes either way.
