@@ -100,11 +100,24 @@ $(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/klayout.lyt
 $(TILE)/stamps/views.sha: flow/ese_tile/views.tcl $(TILE)/6_final.odb $(TILE_COMMON) constraints/ese_tile/views.sdc FORCE
 	$(stamp)
 
-TILE_VIEWS := $(addprefix $(TILE)/views/,ese_tile.lef ese_tile.v ese_tile_slow.lib ese_tile_fast.lib ese_tile_slow.spef ese_tile_fast.spef)
+TILE_VIEWS := $(addprefix $(TILE)/views/,ese_tile.lef ese_tile.v ese_tile_slow.lib ese_tile_typical.lib ese_tile_fast.lib ese_tile_slow.spef ese_tile_typical.spef ese_tile_fast.spef)
 $(TILE_VIEWS) &: $(TILE)/stamps/views.sha
 	@mkdir -p $(TILE)/logs
 	ESE_CORNER=slow $(TILE_RUN) flow/ese_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_slow.log
+	ESE_CORNER=typical $(TILE_RUN) flow/ese_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_typical.log
 	ESE_CORNER=fast $(TILE_RUN) flow/ese_tile/views.tcl 2>&1 | tee $(TILE)/logs/views_fast.log
+
+# Hand-off SDC of each mode, written back by the timer so that it stands alone
+TILE_MODE_SDC := $(addprefix constraints/ese_tile/,func.sdc shift.sdc capture.sdc flow.sdc scan.sdc shared.sdc)
+$(TILE)/stamps/handoff_sdc.sha: flow/ese_tile/handoff_sdc.tcl $(TILE)/6_final.odb $(TILE_COMMON) $(TILE_MODE_SDC) FORCE
+	$(stamp)
+
+TILE_HANDOFF_SDC := $(addprefix $(TILE)/views/,ese_tile_func.sdc ese_tile_shift.sdc ese_tile_capture.sdc)
+$(TILE_HANDOFF_SDC) &: $(TILE)/stamps/handoff_sdc.sha
+	@mkdir -p $(TILE)/logs
+	for mode in func shift capture; do \
+		ESE_MODE=$$mode $(TILE_RUN) flow/ese_tile/handoff_sdc.tcl 2>&1 | tee $(TILE)/logs/handoff_sdc_$$mode.log; \
+	done
 
 # The report also fails on an SDC pattern that matches nothing, which
 # OpenSTA passes with a warning.

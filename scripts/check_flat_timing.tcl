@@ -236,6 +236,49 @@ if {[info commands ::clock_arrival::all_latencies] eq ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Case analysis
+# The mode's SDC alone sets the case values, as in sign-off. The test inputs
+# must hold the values of the mode, and every register of the top must take
+# one clock in the timer's arrivals. check_setup's list of registers with
+# several clocks is structural: it follows the clock network through the
+# fabric clock mux whatever the case values, and sign-off's timer lists the
+# same fabric registers.
+set case_values [dict get {func {0 0} shift {1 1} capture {1 0}} $mode]
+foreach port {scan_mode scan_en} value $case_values {
+  set seen [sta::pin_sim_logic_value [sta::find_pin $port]]
+  note "case analysis: $port $seen"
+  if {$seen ne $value} {
+    stop "$port is $seen in $mode, where its SDC holds it at $value"
+  }
+}
+
+# The arrivals are read off the timer's paths, which a report brings up to date
+report_worst_slack -max -digits 1 > /dev/null
+set top_clock_pins 0
+set several {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[regexp {^u_tile_\d+/} [get_full_name $pin]] || [get_property [$pin instance] ref_name] eq "fakeram_256x128"} {
+    continue
+  }
+  set seen {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      lappend seen [lindex [[$paths next] tag] 3]
+    }
+    $paths finish
+  }
+  incr top_clock_pins
+  if {[llength [lsort -unique $seen]] != 1} {
+    lappend several "[get_full_name $pin] ([join [lsort -unique $seen] {, }])"
+  }
+}
+note "registers of the top on one clock: [expr {$top_clock_pins - [llength $several]}] of $top_clock_pins"
+if {[llength $several]} {
+  note [join [lrange $several 0 20] "\n"]
+  lappend failures "[llength $several] registers of the top with no clock or several clocks in $mode"
+}
+
 note "\nclocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 note "port budget references:"
 foreach key [lsort [array names ::clock_arrival::chosen]] {

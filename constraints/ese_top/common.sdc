@@ -21,7 +21,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The settings and result SRAMs have a single typical view, so they get 10%
-# in place of 5%. The tile's typical corner is timed with its slow view until
-# the tile flow writes a typical one, so the tile takes the same 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */ese_tile}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */ese_tile}]
+# in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]

@@ -29,7 +29,7 @@ proc asap7_mended_view {path} {
 
 define_corners {*}$corners
 foreach corner $corners {
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $::env(ASAP7_USE_VT) {
     foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz} {
       read_liberty -corner $corner $liberty_dir/asap7sc7p5t_[format $family $vt $kit_corner]

@@ -173,22 +173,32 @@ HANDOFF := build/handoff
 $(TOP)/stamps/handoff.sha: flow/ese_top/handoff.tcl $(TOP)/6_final.odb $(TOP_COMMON) constraints/ese_top/views.sdc FORCE
 	$(stamp)
 
-TOP_HANDOFF := $(addprefix $(TOP)/handoff/,ese_top.lef ese_top.v ese_top_slow.lib ese_top_fast.lib ese_top_slow.spef ese_top_fast.spef)
+TOP_HANDOFF := $(addprefix $(TOP)/handoff/,ese_top.lef ese_top.v ese_top_slow.lib ese_top_typical.lib ese_top_fast.lib ese_top_slow.spef ese_top_typical.spef ese_top_fast.spef)
 $(TOP_HANDOFF) &: $(TOP)/stamps/handoff.sha
 	@mkdir -p $(TOP)/logs
 	ESE_CORNER=slow $(TOP_RUN) flow/ese_top/handoff.tcl 2>&1 | tee $(TOP)/logs/handoff_slow.log
+	ESE_CORNER=typical $(TOP_RUN) flow/ese_top/handoff.tcl 2>&1 | tee $(TOP)/logs/handoff_typical.log
 	ESE_CORNER=fast $(TOP_RUN) flow/ese_top/handoff.tcl 2>&1 | tee $(TOP)/logs/handoff_fast.log
 
+# Hand-off SDC of each mode, written back by the timer so that it stands alone
+$(TOP)/stamps/handoff_sdc.sha: flow/ese_top/handoff_sdc.tcl $(TOP)/6_final.odb $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(stamp)
+
+TOP_HANDOFF_SDC := $(addprefix $(TOP)/handoff/,ese_top_func.sdc ese_top_shift.sdc ese_top_capture.sdc)
+$(TOP_HANDOFF_SDC) &: $(TOP)/stamps/handoff_sdc.sha
+	@mkdir -p $(TOP)/logs
+	for mode in func shift capture; do \
+		ESE_MODE=$$mode $(TOP_RUN) flow/ese_top/handoff_sdc.tcl 2>&1 | tee $(TOP)/logs/handoff_sdc_$$mode.log; \
+	done
+
 .PHONY: handoff
-handoff: $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_HANDOFF) $(TOP)/6_final.gds
+handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(TOP_HANDOFF_SDC) $(TOP)/6_final.gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ese_tile/sdc $(HANDOFF)/ese_top/sdc
-	cp $(TILE_VIEWS) $(TILE)/6_final.gds $(HANDOFF)/ese_tile/
-	mv $(HANDOFF)/ese_tile/6_final.gds $(HANDOFF)/ese_tile/ese_tile.gds
-	cp constraints/ese_tile/*.sdc $(HANDOFF)/ese_tile/sdc/
-	cp $(TOP_HANDOFF) $(TOP)/6_final.gds $(HANDOFF)/ese_top/
-	mv $(HANDOFF)/ese_top/6_final.gds $(HANDOFF)/ese_top/ese_top.gds
-	cp constraints/ese_top/*.sdc $(HANDOFF)/ese_top/sdc/
+	mkdir -p $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
+	cp $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(HANDOFF)/ese_tile/
+	cp $(TILE)/6_final.gds $(HANDOFF)/ese_tile/ese_tile.gds
+	cp $(TOP_HANDOFF) $(TOP_HANDOFF_SDC) $(HANDOFF)/ese_top/
+	cp $(TOP)/6_final.gds $(HANDOFF)/ese_top/ese_top.gds
 	ls -l $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
 
 # Every level from a clean checkout, the sign-off runs and the project's own
