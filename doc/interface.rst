@@ -214,10 +214,24 @@ Each batch goes through these steps:
 A full-range bisection batch therefore takes one skipped and 11 measured
 repeat ends. While a swap runs, markers are neither measured nor counted
 as skipped, and tags may get the old or the new code of a slot that is
-being loaded. A swap takes at most 40 cycles from its first table access
-to its last result write. ``LAST_SWAP`` gives that count, both ends
-included, for the last swap. ``LAST_REPEATS`` gives the number of
-measured repeat ends of the last batch that ended.
+being loaded. ``LAST_REPEATS`` gives the number of measured repeat ends
+of the last batch that ended.
+
+A swap has a fixed length, because it walks 16 table rows a slot at one
+row a cycle. Between two batches of a search ``pat_batch_valid`` is low
+for exactly 16 x ``SLOTS`` + 6 cycles, which is 22 cycles at
+``SLOTS = 1``. ``LAST_SWAP`` counts the last swap from its first table
+access to its last, both ends included, as follows:
+
+=======================================  ====================  =================
+swap                                     ``LAST_SWAP``         at ``SLOTS = 1``
+=======================================  ====================  =================
+first of a search, loads only            16 x ``SLOTS``        16
+between two batches, unloads and loads   16 x ``SLOTS`` + 3    19
+after the last batch, unloads only       16 x ``SLOTS``        16
+=======================================  ====================  =================
+
+All of them stay within the bound of 40 cycles for one or two slots.
 
 Address map
 -----------

@@ -28,6 +28,9 @@ module ese_pin_env
   localparam int LOG_LIMIT = 20;
   localparam int RESET_QUIET = 10;
 
+  // Cycles with pat_batch_valid low between two batches
+  localparam int SWAP_GAP = 16 * SLOTS + 6;
+
   // Vector set
   logic [PINS*TAG_BITS-1:0] pattern_mem [PATTERN_COUNT*OFFSETS];
   logic [11:0] threshold_mem [PINS*EDGES];
@@ -72,6 +75,7 @@ module ese_pin_env
   longint last_marker;
   longint rise_cycle;
   longint fall_cycle;
+  int fall_search;
   longint code_step_at;
   longint last_measured_marker;
   longint skip_cycle;
@@ -110,6 +114,7 @@ module ese_pin_env
   int batches_seen;
   int rises_seen;
   int falls_seen;
+  int swaps_timed;
   int record_measured [64];
   int record_markers [64];
   int record_search [64];
@@ -135,6 +140,7 @@ module ese_pin_env
     last_marker = -GAP;
     rise_cycle = 0;
     fall_cycle = 0;
+    fall_search = -1;
     code_step_at = -1;
     last_measured_marker = 0;
     skip_cycle = -1;
@@ -157,6 +163,7 @@ module ese_pin_env
     batches_seen = 0;
     rises_seen = 0;
     falls_seen = 0;
+    swaps_timed = 0;
     repeat_end_latency = 0;
     offered = 0;
     offered_slots = 0;
@@ -361,6 +368,7 @@ module ese_pin_env
       fresh = 1;
       code_step_at = -1;
       latency_open = 0;
+      fall_search = -1;
       if (reset_cycles > RESET_QUIET) begin
         reset_seen = 1;
         if (strobe_code != '0) begin
@@ -401,6 +409,13 @@ module ese_pin_env
       if (batch != next_batch) begin
         fail($sformatf("pat_batch %0d loaded where batch %0d of %0d was due", batch, next_batch, batch_count));
       end
+      if (batch > 0 && fall_search == search) begin
+        swaps_timed++;
+        if (cycle - fall_cycle != SWAP_GAP) begin
+          fail($sformatf("pat_batch_valid low for %0d cycles before batch %0d, expected %0d",
+                         cycle - fall_cycle, batch, SWAP_GAP));
+        end
+      end
       next_batch = batch + 1;
     end
     if (rst_n && in_batch && valid && int'(pat_batch) != batch) begin
@@ -409,6 +424,7 @@ module ese_pin_env
     if (rst_n && in_batch && !valid && valid_previous) begin
       in_batch = 0;
       fall_cycle = cycle;
+      fall_search = search;
       falls_seen++;
       close_latency();
       if (batches_seen < 64) begin

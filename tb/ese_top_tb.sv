@@ -9,7 +9,12 @@ module ese_top_tb;
   localparam int LOG_LIMIT = 30;
   localparam int RESET_CYCLES = 16;
   localparam int AHB_TIMEOUT = 4000;
-  localparam int SWAP_LIMIT = 40;
+
+  // LAST_SWAP by kind of swap
+  localparam int SWAP_ROWS = 16 * SLOTS;
+  localparam int SWAP_LOAD_ONLY = SWAP_ROWS;
+  localparam int SWAP_UNLOAD_ONLY = SWAP_ROWS;
+  localparam int SWAP_BOTH = SWAP_ROWS + 3;
 
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0004;
@@ -525,12 +530,12 @@ module ese_top_tb;
     end
   endtask
 
-  task automatic check_last_swap();
+  task automatic check_last_swap(input int expected);
     logic [31:0] data;
     bit error;
     bus_read(REG_LAST_SWAP, data, error);
-    if (error || data[31:8] != 0 || data[7:0] == 0 || data[7:0] > SWAP_LIMIT) begin
-      fail($sformatf("LAST_SWAP read 0x%08h", data));
+    if (error || int'(data) != expected) begin
+      fail($sformatf("LAST_SWAP read 0x%08h, expected %0d", data, expected));
     end
     if (!error && int'(data[7:0]) > swap_max) begin
       swap_max = int'(data[7:0]);
@@ -561,7 +566,7 @@ module ese_top_tb;
     for (int phase = 0; phase < phase_count(); phase += 2) begin
       run_phase(phase);
       wait_search_end(200000);
-      check_last_swap();
+      check_last_swap(SWAP_UNLOAD_ONLY);
       check_last_repeats();
       run_phase(phase + 1);
     end
@@ -588,7 +593,7 @@ module ese_top_tb;
     for (int index = 0; index < count; index++) begin
       wait_rises(index + 1, 20000);
       wait_clk(16);
-      check_last_swap();
+      check_last_swap(index == 0 ? SWAP_LOAD_ONLY : SWAP_BOTH);
       wait_falls(index + 1, 20000);
       if (index == 2) begin
         search_end = $realtime;
@@ -617,7 +622,10 @@ module ese_top_tb;
     if (ahb_irq !== 1'b1) begin
       fail("ahb_irq did not rise at the end of the search");
     end
-    check_last_swap();
+    check_last_swap(SWAP_UNLOAD_ONLY);
+    if (u_env.swaps_timed != count - 1) begin
+      fail($sformatf("%0d of %0d swaps between batches timed at the ports", u_env.swaps_timed, count - 1));
+    end
     run_phase(1);
 
     best_delay = 99;
@@ -762,7 +770,7 @@ module ese_top_tb;
       run_phase(5 + index);
     end
     wait_search_end(20000);
-    check_last_swap();
+    check_last_swap(SWAP_UNLOAD_ONLY);
     check_last_repeats();
     run_phase(21);
     report_marker_offsets();
@@ -876,7 +884,7 @@ module ese_top_tb;
     check_irq(1'b0);
     expect_write(REG_CTRL, 32'h100);
     check_irq(1'b1);
-    check_last_swap();
+    check_last_swap(SWAP_UNLOAD_ONLY);
 
     // DONE stays set through a search started with DONE set
     run_phase(4);
@@ -961,7 +969,7 @@ module ese_top_tb;
     run_phase(3);
     run_phase(4);
     wait_search_end(20000);
-    check_last_swap();
+    check_last_swap(SWAP_UNLOAD_ONLY);
     check_last_repeats();
     run_phase(5);
 
@@ -1150,7 +1158,7 @@ module ese_top_tb;
     run_phase(1);
     run_phase(2);
     wait_search_end(20000);
-    check_last_swap();
+    check_last_swap(SWAP_UNLOAD_ONLY);
     check_last_repeats();
     run_phase(3);
   endtask
