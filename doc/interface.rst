@@ -282,7 +282,7 @@ Where requests meet
 case                                       outcome
 =========================================  ===================================================================
 table access during a swap                 the access waits (``ahb_hreadyout`` low) until the swap's last
-                                           result write, then completes
+                                           SRAM access, then completes
 settings write whose read was done when    the merged entry is written after the swap, so it misses the batch
 a swap starts                              that the swap loads
 settings write and table read of one       taken in bus order; a read after an OKAY write returns the new value

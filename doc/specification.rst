@@ -185,6 +185,10 @@ end:
 * ``SLOTS = 2``: 32 and 4, 36 cycles.
 * ``SLOTS = 3``: 48 and 4, 52 cycles, which misses the bound.
 
+The built swap takes 3 cycles less than this plan, 16 x ``SLOTS`` + 3
+from its first table access to its last result write (19 at ``SLOTS =
+1``). *Interface*, section Batches and searches, gives the exact counts.
+
 The swap owns the SRAMs from its first access to its last write.
 Because ``fakeram_256x128`` has no bit mask, an AHB settings write is a
 read-modify-write of the 128-bit row in ``ese_table_port``. How it meets

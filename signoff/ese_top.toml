@@ -28,10 +28,10 @@ name = "capture"
 sdc = ["constraints/ese_top/capture.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the top's functional flops after synthesis, with SE on scan_en and SI on their own QN until the chains are stitched, which puts the top's segments between scan_in and the tiles' scan_in pins"
+reason = "scan flops replace the top's functional flops after synthesis, with SE on scan_en and SI on their own QN until the chains are stitched, which puts the top's segments between scan_in and the tiles' scan_in pins; with scan_en low every tile register ignores its scan_in, as the tile's own equiv proves with scan_en = 0, so the tiles' scan_in pins are held at 0 for the comparison"
 
 # AHB-Lite: HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and
 # BUSY, which both get a zero-wait OKAY and no action
@@ -134,13 +134,12 @@ reason = "the response is held in core registers from ack until the request fall
 [[macro]]
 name = "fakeram_256x128"
 
-# The routed tile's views, one corner a session. The tile flow writes slow
-# and fast views only, so the typical corner takes the slow one.
+# The routed tile's views, one corner a session
 [[macro]]
 name = "ese_tile"
 lef = "build/ese_tile/views/ese_tile.lef"
 gds = "build/ese_tile/6_final.gds"
-lib = { slow = "build/ese_tile/views/ese_tile_slow.lib", typical = "build/ese_tile/views/ese_tile_slow.lib", fast = "build/ese_tile/views/ese_tile_fast.lib" }
+lib = { slow = "build/ese_tile/views/ese_tile_slow.lib", typical = "build/ese_tile/views/ese_tile_typical.lib", fast = "build/ese_tile/views/ese_tile_fast.lib" }
 report = "build/ese_tile/signoff_full/report.json"
 
 # Power of the sustained search, without the table loads before it. The
@@ -153,60 +152,78 @@ mode = "$power_mode"
 from_ns = "$power_from"
 to_ns = "$power_to"
 sources.VDD = [
-  ["M9", 30.216, 26.055], ["M9", 30.216, 30.055], ["M9", 30.216, 34.055], ["M9", 30.216, 38.055],
-  ["M9", 40.216, 26.055], ["M9", 40.216, 30.055], ["M9", 40.216, 34.055], ["M9", 40.216, 38.055],
-  ["M9", 30.216, 126.055], ["M9", 30.216, 130.055], ["M9", 30.216, 134.055], ["M9", 30.216, 138.055],
-  ["M9", 40.216, 126.055], ["M9", 40.216, 130.055], ["M9", 40.216, 134.055], ["M9", 40.216, 138.055],
-  ["M9", 80.216, 76.055], ["M9", 80.216, 80.055], ["M9", 80.216, 84.055], ["M9", 80.216, 88.055],
-  ["M9", 90.216, 76.055], ["M9", 90.216, 80.055], ["M9", 90.216, 84.055], ["M9", 90.216, 88.055],
-  ["M9", 80.216, 176.055], ["M9", 80.216, 180.055], ["M9", 80.216, 184.055], ["M9", 80.216, 188.055],
-  ["M9", 90.216, 176.055], ["M9", 90.216, 180.055], ["M9", 90.216, 184.055], ["M9", 90.216, 188.055],
-  ["M9", 130.216, 26.055], ["M9", 130.216, 30.055], ["M9", 130.216, 34.055], ["M9", 130.216, 38.055],
-  ["M9", 140.216, 26.055], ["M9", 140.216, 30.055], ["M9", 140.216, 34.055], ["M9", 140.216, 38.055],
-  ["M9", 130.216, 126.055], ["M9", 130.216, 130.055], ["M9", 130.216, 134.055], ["M9", 130.216, 138.055],
-  ["M9", 140.216, 126.055], ["M9", 140.216, 130.055], ["M9", 140.216, 134.055], ["M9", 140.216, 138.055],
-  ["M9", 180.216, 76.055], ["M9", 180.216, 80.055], ["M9", 180.216, 84.055], ["M9", 180.216, 88.055],
-  ["M9", 190.216, 76.055], ["M9", 190.216, 80.055], ["M9", 190.216, 84.055], ["M9", 190.216, 88.055],
-  ["M9", 180.216, 176.055], ["M9", 180.216, 180.055], ["M9", 180.216, 184.055], ["M9", 180.216, 188.055],
-  ["M9", 190.216, 176.055], ["M9", 190.216, 180.055], ["M9", 190.216, 184.055], ["M9", 190.216, 188.055],
-  ["M9", 230.216, 26.055], ["M9", 230.216, 30.055], ["M9", 230.216, 34.055], ["M9", 230.216, 38.055],
-  ["M9", 240.216, 26.055], ["M9", 240.216, 30.055], ["M9", 240.216, 34.055], ["M9", 240.216, 38.055],
-  ["M9", 230.216, 126.055], ["M9", 230.216, 130.055], ["M9", 230.216, 134.055], ["M9", 230.216, 138.055],
-  ["M9", 240.216, 126.055], ["M9", 240.216, 130.055], ["M9", 240.216, 134.055], ["M9", 240.216, 138.055],
-  ["M9", 280.216, 76.055], ["M9", 280.216, 80.055], ["M9", 280.216, 84.055], ["M9", 280.216, 88.055],
-  ["M9", 290.216, 76.055], ["M9", 290.216, 80.055], ["M9", 290.216, 84.055], ["M9", 290.216, 88.055],
-  ["M9", 280.216, 176.055], ["M9", 280.216, 180.055], ["M9", 280.216, 184.055], ["M9", 280.216, 188.055],
-  ["M9", 290.216, 176.055], ["M9", 290.216, 180.055], ["M9", 290.216, 184.055], ["M9", 290.216, 188.055],
-  ["M9", 330.216, 26.055], ["M9", 330.216, 30.055], ["M9", 330.216, 34.055], ["M9", 330.216, 38.055],
-  ["M9", 340.216, 26.055], ["M9", 340.216, 30.055], ["M9", 340.216, 34.055], ["M9", 340.216, 38.055],
-  ["M9", 330.216, 126.055], ["M9", 330.216, 130.055], ["M9", 330.216, 134.055], ["M9", 330.216, 138.055],
-  ["M9", 340.216, 126.055], ["M9", 340.216, 130.055], ["M9", 340.216, 134.055], ["M9", 340.216, 138.055],
-  ["M9", 380.216, 76.055], ["M9", 380.216, 80.055], ["M9", 380.216, 84.055], ["M9", 380.216, 88.055],
-  ["M9", 390.216, 76.055], ["M9", 390.216, 80.055], ["M9", 390.216, 84.055], ["M9", 390.216, 88.055],
-  ["M9", 380.216, 176.055], ["M9", 380.216, 180.055], ["M9", 380.216, 184.055], ["M9", 380.216, 188.055],
-  ["M9", 390.216, 176.055], ["M9", 390.216, 180.055], ["M9", 390.216, 184.055], ["M9", 390.216, 188.055],
-  ["M9", 430.216, 26.055], ["M9", 430.216, 30.055], ["M9", 430.216, 34.055], ["M9", 430.216, 38.055],
-  ["M9", 440.216, 26.055], ["M9", 440.216, 30.055], ["M9", 440.216, 34.055], ["M9", 440.216, 38.055],
-  ["M9", 430.216, 126.055], ["M9", 430.216, 130.055], ["M9", 430.216, 134.055], ["M9", 430.216, 138.055],
-  ["M9", 440.216, 126.055], ["M9", 440.216, 130.055], ["M9", 440.216, 134.055], ["M9", 440.216, 138.055],
+  ["M9", 30.966, 27.353], ["M9", 30.966, 31.353], ["M9", 30.966, 35.353], ["M9", 30.966, 39.353],
+  ["M9", 40.216, 27.353], ["M9", 40.216, 31.353], ["M9", 40.216, 35.353], ["M9", 40.216, 39.353],
+  ["M9", 30.966, 127.353], ["M9", 30.966, 131.353], ["M9", 30.966, 135.353], ["M9", 30.966, 139.353],
+  ["M9", 40.216, 127.353], ["M9", 40.216, 131.353], ["M9", 40.216, 135.353], ["M9", 40.216, 139.353],
+  ["M9", 80.966, 77.353], ["M9", 80.966, 81.353], ["M9", 80.966, 85.353], ["M9", 80.966, 89.353],
+  ["M9", 90.216, 77.353], ["M9", 90.216, 81.353], ["M9", 90.216, 85.353], ["M9", 90.216, 89.353],
+  ["M9", 80.966, 177.353], ["M9", 80.966, 181.353], ["M9", 80.966, 185.353], ["M9", 80.966, 189.353],
+  ["M9", 90.216, 177.353], ["M9", 90.216, 181.353], ["M9", 90.216, 185.353], ["M9", 90.216, 189.353],
+  ["M9", 130.966, 27.353], ["M9", 130.966, 31.353], ["M9", 130.966, 35.353], ["M9", 130.966, 39.353],
+  ["M9", 140.216, 27.353], ["M9", 140.216, 31.353], ["M9", 140.216, 35.353], ["M9", 140.216, 39.353],
+  ["M9", 130.966, 127.353], ["M9", 130.966, 131.353], ["M9", 130.966, 135.353], ["M9", 130.966, 139.353],
+  ["M9", 140.216, 127.353], ["M9", 140.216, 131.353], ["M9", 140.216, 135.353], ["M9", 140.216, 139.353],
+  ["M9", 180.966, 77.353], ["M9", 180.966, 81.353], ["M9", 180.966, 85.353], ["M9", 180.966, 89.353],
+  ["M9", 190.216, 77.353], ["M9", 190.216, 81.353], ["M9", 190.216, 85.353], ["M9", 190.216, 89.353],
+  ["M9", 180.966, 177.353], ["M9", 180.966, 181.353], ["M9", 180.966, 185.353], ["M9", 180.966, 189.353],
+  ["M9", 190.216, 177.353], ["M9", 190.216, 181.353], ["M9", 190.216, 185.353], ["M9", 190.216, 189.353],
+  ["M9", 230.966, 27.353], ["M9", 230.966, 31.353], ["M9", 230.966, 35.353], ["M9", 230.966, 39.353],
+  ["M9", 240.216, 27.353], ["M9", 240.216, 31.353], ["M9", 240.216, 35.353], ["M9", 240.216, 39.353],
+  ["M9", 230.966, 127.353], ["M9", 230.966, 131.353], ["M9", 230.966, 135.353], ["M9", 230.966, 139.353],
+  ["M9", 240.216, 127.353], ["M9", 240.216, 131.353], ["M9", 240.216, 135.353], ["M9", 240.216, 139.353],
+  ["M9", 280.966, 77.353], ["M9", 280.966, 81.353], ["M9", 280.966, 85.353], ["M9", 280.966, 89.353],
+  ["M9", 290.216, 77.353], ["M9", 290.216, 81.353], ["M9", 290.216, 85.353], ["M9", 290.216, 89.353],
+  ["M9", 280.966, 177.353], ["M9", 280.966, 181.353], ["M9", 280.966, 185.353], ["M9", 280.966, 189.353],
+  ["M9", 290.216, 177.353], ["M9", 290.216, 181.353], ["M9", 290.216, 185.353], ["M9", 290.216, 189.353],
+  ["M9", 330.966, 27.353], ["M9", 330.966, 31.353], ["M9", 330.966, 35.353], ["M9", 330.966, 39.353],
+  ["M9", 340.216, 27.353], ["M9", 340.216, 31.353], ["M9", 340.216, 35.353], ["M9", 340.216, 39.353],
+  ["M9", 330.966, 127.353], ["M9", 330.966, 131.353], ["M9", 330.966, 135.353], ["M9", 330.966, 139.353],
+  ["M9", 340.216, 127.353], ["M9", 340.216, 131.353], ["M9", 340.216, 135.353], ["M9", 340.216, 139.353],
+  ["M9", 380.966, 77.353], ["M9", 380.966, 81.353], ["M9", 380.966, 85.353], ["M9", 380.966, 89.353],
+  ["M9", 390.216, 77.353], ["M9", 390.216, 81.353], ["M9", 390.216, 85.353], ["M9", 390.216, 89.353],
+  ["M9", 380.966, 177.353], ["M9", 380.966, 181.353], ["M9", 380.966, 185.353], ["M9", 380.966, 189.353],
+  ["M9", 390.216, 177.353], ["M9", 390.216, 181.353], ["M9", 390.216, 185.353], ["M9", 390.216, 189.353],
+  ["M9", 430.966, 27.353], ["M9", 430.966, 31.353], ["M9", 430.966, 35.353], ["M9", 430.966, 39.353],
+  ["M9", 440.216, 27.353], ["M9", 440.216, 31.353], ["M9", 440.216, 35.353], ["M9", 440.216, 39.353],
+  ["M9", 430.966, 127.353], ["M9", 430.966, 131.353], ["M9", 430.966, 135.353], ["M9", 430.966, 139.353],
+  ["M9", 440.216, 127.353], ["M9", 440.216, 131.353], ["M9", 440.216, 135.353], ["M9", 440.216, 139.353],
 ]
 sources.VSS = [
-  ["M9", 35.216, 76.055], ["M9", 35.216, 80.055], ["M9", 35.216, 84.055], ["M9", 35.216, 88.055],
-  ["M9", 35.216, 176.055], ["M9", 35.216, 180.055], ["M9", 35.216, 184.055], ["M9", 35.216, 188.055],
-  ["M9", 85.216, 26.055], ["M9", 85.216, 30.055], ["M9", 85.216, 34.055], ["M9", 85.216, 38.055],
-  ["M9", 85.216, 126.055], ["M9", 85.216, 130.055], ["M9", 85.216, 134.055], ["M9", 85.216, 138.055],
-  ["M9", 135.216, 76.055], ["M9", 135.216, 80.055], ["M9", 135.216, 84.055], ["M9", 135.216, 88.055],
-  ["M9", 135.216, 176.055], ["M9", 135.216, 180.055], ["M9", 135.216, 184.055], ["M9", 135.216, 188.055],
-  ["M9", 185.216, 26.055], ["M9", 185.216, 30.055], ["M9", 185.216, 34.055], ["M9", 185.216, 38.055],
-  ["M9", 185.216, 126.055], ["M9", 185.216, 130.055], ["M9", 185.216, 134.055], ["M9", 185.216, 138.055],
-  ["M9", 235.216, 76.055], ["M9", 235.216, 80.055], ["M9", 235.216, 84.055], ["M9", 235.216, 88.055],
-  ["M9", 235.216, 176.055], ["M9", 235.216, 180.055], ["M9", 235.216, 184.055], ["M9", 235.216, 188.055],
-  ["M9", 285.216, 26.055], ["M9", 285.216, 30.055], ["M9", 285.216, 34.055], ["M9", 285.216, 38.055],
-  ["M9", 285.216, 126.055], ["M9", 285.216, 130.055], ["M9", 285.216, 134.055], ["M9", 285.216, 138.055],
-  ["M9", 335.216, 76.055], ["M9", 335.216, 80.055], ["M9", 335.216, 84.055], ["M9", 335.216, 88.055],
-  ["M9", 335.216, 176.055], ["M9", 335.216, 180.055], ["M9", 335.216, 184.055], ["M9", 335.216, 188.055],
-  ["M9", 385.216, 26.055], ["M9", 385.216, 30.055], ["M9", 385.216, 34.055], ["M9", 385.216, 38.055],
-  ["M9", 385.216, 126.055], ["M9", 385.216, 130.055], ["M9", 385.216, 134.055], ["M9", 385.216, 138.055],
-  ["M9", 435.216, 76.055], ["M9", 435.216, 80.055], ["M9", 435.216, 84.055], ["M9", 435.216, 88.055],
-  ["M9", 435.216, 176.055], ["M9", 435.216, 180.055], ["M9", 435.216, 184.055], ["M9", 435.216, 188.055],
+  ["M9", 35.216, 77.353], ["M9", 35.216, 81.353], ["M9", 35.216, 85.353], ["M9", 35.216, 89.353],
+  ["M9", 44.466, 77.353], ["M9", 44.466, 81.353], ["M9", 44.466, 85.353], ["M9", 44.466, 89.353],
+  ["M9", 35.216, 177.353], ["M9", 35.216, 181.353], ["M9", 35.216, 185.353], ["M9", 35.216, 189.353],
+  ["M9", 44.466, 177.353], ["M9", 44.466, 181.353], ["M9", 44.466, 185.353], ["M9", 44.466, 189.353],
+  ["M9", 85.216, 27.353], ["M9", 85.216, 31.353], ["M9", 85.216, 35.353], ["M9", 85.216, 39.353],
+  ["M9", 94.466, 27.353], ["M9", 94.466, 31.353], ["M9", 94.466, 35.353], ["M9", 94.466, 39.353],
+  ["M9", 85.216, 127.353], ["M9", 85.216, 131.353], ["M9", 85.216, 135.353], ["M9", 85.216, 139.353],
+  ["M9", 94.466, 127.353], ["M9", 94.466, 131.353], ["M9", 94.466, 135.353], ["M9", 94.466, 139.353],
+  ["M9", 135.216, 77.353], ["M9", 135.216, 81.353], ["M9", 135.216, 85.353], ["M9", 135.216, 89.353],
+  ["M9", 144.466, 77.353], ["M9", 144.466, 81.353], ["M9", 144.466, 85.353], ["M9", 144.466, 89.353],
+  ["M9", 135.216, 177.353], ["M9", 135.216, 181.353], ["M9", 135.216, 185.353], ["M9", 135.216, 189.353],
+  ["M9", 144.466, 177.353], ["M9", 144.466, 181.353], ["M9", 144.466, 185.353], ["M9", 144.466, 189.353],
+  ["M9", 185.216, 27.353], ["M9", 185.216, 31.353], ["M9", 185.216, 35.353], ["M9", 185.216, 39.353],
+  ["M9", 194.466, 27.353], ["M9", 194.466, 31.353], ["M9", 194.466, 35.353], ["M9", 194.466, 39.353],
+  ["M9", 185.216, 127.353], ["M9", 185.216, 131.353], ["M9", 185.216, 135.353], ["M9", 185.216, 139.353],
+  ["M9", 194.466, 127.353], ["M9", 194.466, 131.353], ["M9", 194.466, 135.353], ["M9", 194.466, 139.353],
+  ["M9", 235.216, 77.353], ["M9", 235.216, 81.353], ["M9", 235.216, 85.353], ["M9", 235.216, 89.353],
+  ["M9", 244.466, 77.353], ["M9", 244.466, 81.353], ["M9", 244.466, 85.353], ["M9", 244.466, 89.353],
+  ["M9", 235.216, 177.353], ["M9", 235.216, 181.353], ["M9", 235.216, 185.353], ["M9", 235.216, 189.353],
+  ["M9", 244.466, 177.353], ["M9", 244.466, 181.353], ["M9", 244.466, 185.353], ["M9", 244.466, 189.353],
+  ["M9", 285.216, 27.353], ["M9", 285.216, 31.353], ["M9", 285.216, 35.353], ["M9", 285.216, 39.353],
+  ["M9", 294.466, 27.353], ["M9", 294.466, 31.353], ["M9", 294.466, 35.353], ["M9", 294.466, 39.353],
+  ["M9", 285.216, 127.353], ["M9", 285.216, 131.353], ["M9", 285.216, 135.353], ["M9", 285.216, 139.353],
+  ["M9", 294.466, 127.353], ["M9", 294.466, 131.353], ["M9", 294.466, 135.353], ["M9", 294.466, 139.353],
+  ["M9", 335.216, 77.353], ["M9", 335.216, 81.353], ["M9", 335.216, 85.353], ["M9", 335.216, 89.353],
+  ["M9", 344.466, 77.353], ["M9", 344.466, 81.353], ["M9", 344.466, 85.353], ["M9", 344.466, 89.353],
+  ["M9", 335.216, 177.353], ["M9", 335.216, 181.353], ["M9", 335.216, 185.353], ["M9", 335.216, 189.353],
+  ["M9", 344.466, 177.353], ["M9", 344.466, 181.353], ["M9", 344.466, 185.353], ["M9", 344.466, 189.353],
+  ["M9", 385.216, 27.353], ["M9", 385.216, 31.353], ["M9", 385.216, 35.353], ["M9", 385.216, 39.353],
+  ["M9", 394.466, 27.353], ["M9", 394.466, 31.353], ["M9", 394.466, 35.353], ["M9", 394.466, 39.353],
+  ["M9", 385.216, 127.353], ["M9", 385.216, 131.353], ["M9", 385.216, 135.353], ["M9", 385.216, 139.353],
+  ["M9", 394.466, 127.353], ["M9", 394.466, 131.353], ["M9", 394.466, 135.353], ["M9", 394.466, 139.353],
+  ["M9", 435.216, 77.353], ["M9", 435.216, 81.353], ["M9", 435.216, 85.353], ["M9", 435.216, 89.353],
+  ["M9", 444.466, 77.353], ["M9", 444.466, 81.353], ["M9", 444.466, 85.353], ["M9", 444.466, 89.353],
+  ["M9", 435.216, 177.353], ["M9", 435.216, 181.353], ["M9", 435.216, 185.353], ["M9", 435.216, 189.353],
+  ["M9", 444.466, 177.353], ["M9", 444.466, 181.353], ["M9", 444.466, 185.353], ["M9", 444.466, 189.353],
 ]

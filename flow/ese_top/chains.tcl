@@ -38,12 +38,13 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
   lappend ordered [lindex $entry 2]
 }
 
-# Fabric flops first
-# In test modes the fabric flops take the top's pulse through the fabric
-# clock mux, later than the other top flops. A shift from a core flop into a
-# fabric flop would then fight hold, so the fabric flops lead the order and
-# the one step between the two kinds goes from fabric to core. A fabric flop
-# is one whose clock net is not driven by a clock gate.
+# Fabric flops
+# A fabric flop sits on hclk in functional mode, so one that heads a chain
+# puts scan_in on an hclk path with the input delay of a core port, and a
+# shift between core and fabric flops is a crossing in that mode. The
+# fabric flops therefore stay in as few blocks as possible, each behind a
+# few core flops of its segment. A fabric flop is one whose clock net is
+# not driven by a clock gate.
 set fabric {}
 set core {}
 foreach inst $ordered {
@@ -54,13 +55,14 @@ foreach inst $ordered {
     lappend fabric $inst
   }
 }
-set ordered [concat $fabric $core]
-puts "chains: [llength $fabric] fabric flops lead [llength $core] core flops"
+puts "chains: [llength $fabric] fabric flops and [llength $core] core flops"
 
 # Segments to chains
 # The spine is cut into 32 equal stretches from west to east. Chain c ends in
 # tile c / 4, whose column is (c / 4) mod 4, so each column takes eight
 # stretches in turn: the north tile's four chains, then the south tile's.
+# The fabric flops, at the west end, go into the first stretches after
+# head_flops core flops each.
 set chain_order {}
 for {set column 0} {$column < 4} {incr column} {
   foreach tile [list $column [expr {$column + 4}]] {
@@ -70,13 +72,32 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
+set head_flops 4
 set segments [dict create]
 set start 0
 for {set stretch 0} {$stretch < $chain_count} {incr stretch} {
   set end [expr {($stretch + 1) * $flop_count / $chain_count}]
-  dict set segments [lindex $chain_order $stretch] [lrange $ordered $start [expr {$end - 1}]]
+  set length [expr {$end - $start}]
+  set fabric_count [expr {min([llength $fabric], $length - 2 * $head_flops)}]
+  set segment [lrange $core 0 [expr {$head_flops - 1}]]
+  lappend segment {*}[lrange $fabric 0 [expr {$fabric_count - 1}]]
+  set fill [expr {$length - [llength $segment]}]
+  lappend segment {*}[lrange $core $head_flops [expr {$head_flops + $fill - 1}]]
+  set core [lrange $core [expr {$head_flops + $fill}] end]
+  set fabric [lrange $fabric $fabric_count end]
+  dict set segments [lindex $chain_order $stretch] $segment
   set start $end
 }
+if {[llength $core] != 0 || [llength $fabric] != 0} {
+  error "[llength $core] core and [llength $fabric] fabric flops left over after the cut"
+}
+
+# Segment order, for the tree stage's choice of chain heads and the run record
+set listing [open $top_build/chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  puts $listing "$chain [lmap inst [dict get $segments $chain] {$inst getName}]"
+}
+close $listing
 
 # Stitch
 # The net that reached the tile's scan_in from its port, port buffer and any

@@ -228,9 +228,11 @@ proc register_sinks {inst} {
   return $sinks
 }
 set fabric_pins [register_sinks [$block findInst $mux_inst]]
+# Keyed by the timer's names, which print the brackets of flattened names
+# without the database's escapes
 set fabric_clock_pins [dict create]
 foreach pin $fabric_pins {
-  dict set fabric_clock_pins $pin 1
+  dict set fabric_clock_pins [get_full_name [sta::find_pin $pin]] 1
 }
 puts "fabric clock mux: [llength $fabric_pins] fabric registers"
 
@@ -373,6 +375,115 @@ while {1} {
 }
 
 report_clock_skew -digits 1
+
+# Chain heads
+# The first flop of a chain is a port register of its scan_in, which
+# sign-off holds to within 50 ps of the top registers' mean clock arrival.
+# Among the first head_reach flops of each segment (or all of them, when
+# none of those is within head_window), the core flop whose arrival lies
+# nearest that mean at both corners moves to the front. Fabric
+# flops and flops on a leaf that also clocks an SRAM never head a chain, and
+# only a flop joined straight to its neighbours in the chain can move.
+proc flop_output {inst} {
+  set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+
+proc on_sram_leaf {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::sram_master} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set head_reach 16
+set head_window 25.0
+report_worst_slack -max -digits 1
+set means [dict create]
+foreach corner {slow fast} {
+  dict set means $corner [top_register_mean $corner]
+}
+
+set listing [open $top_build/chains.txt]
+set chain_lines [split [string trim [read $listing]] "\n"]
+close $listing
+file mkdir $top_build/reports
+set head_report [open $top_build/reports/chain_heads.rpt w]
+puts $head_report [format "top register mean %.1f ps (slow), %.1f ps (fast)" [dict get $means slow] [dict get $means fast]]
+set headless {}
+foreach line $chain_lines {
+  set chain [lindex $line 0]
+  set names [lrange $line 1 end]
+  set best ""
+  set best_offset 0.0
+  for {set index 0} {$index < [llength $names] - 1} {incr index} {
+    # Further flops are tried only when the first hold no good head
+    if {$index >= $head_reach && $best ne "" && $best_offset <= $head_window} {
+      break
+    }
+    set name [lindex $names $index]
+    set inst [$block findInst $name]
+    if {[dict exists $fabric_clock_pins [get_full_name [sta::find_pin $name/CLK]]] || [on_sram_leaf $inst]} {
+      continue
+    }
+    set next [$block findInst [lindex $names [expr {$index + 1}]]]
+    if {[flop_output $next] ne $name} {
+      continue
+    }
+    if {$index > 0 && [flop_output $inst] ne [lindex $names [expr {$index - 1}]]} {
+      continue
+    }
+    set offset 0.0
+    foreach corner {slow fast} {
+      set arrival [rise_arrival [sta::find_pin $name/CLK] $corner]
+      set offset [expr {max($offset, abs($arrival - [dict get $means $corner]))}]
+    }
+    if {$best eq "" || $offset < $best_offset} {
+      set best $index
+      set best_offset $offset
+    }
+  }
+  if {$best eq "" || $best_offset > $head_window} {
+    puts $head_report "chain $chain: no core flop within $head_window ps of the mean; first flops:"
+    foreach name [lrange $names 0 [expr {$head_reach - 1}]] {
+      set inst [$block findInst $name]
+      puts $head_report [format "  %s fabric %d sram_leaf %d slow %.1f fast %.1f" $name \
+        [dict exists $fabric_clock_pins [get_full_name [sta::find_pin $name/CLK]]] [on_sram_leaf $inst] \
+        [rise_arrival [sta::find_pin $name/CLK] slow] [rise_arrival [sta::find_pin $name/CLK] fast]]
+    }
+    lappend headless $chain
+    continue
+  }
+
+  # The chosen flop leaves its place, whose neighbours are joined, and takes
+  # the scan_in side of the old head
+  if {$best > 0} {
+    set first [$block findInst [lindex $names 0]]
+    set head [$block findInst [lindex $names $best]]
+    set next [$block findInst [lindex $names [expr {$best + 1}]]]
+    set scan_in_net [[$first findITerm SI] getNet]
+    set before_net [[$head findITerm SI] getNet]
+    set head_net [[$head findITerm QN] getNet]
+    [$head findITerm SI] disconnect
+    [$head findITerm SI] connect $scan_in_net
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect $head_net
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $before_net
+  }
+  puts $head_report [format "chain %d: %s (flop %d of the segment), %.1f ps from the mean" \
+    $chain [lindex $names $best] $best $best_offset]
+}
+close $head_report
+puts [exec cat $top_build/reports/chain_heads.rpt]
+if {[llength $headless]} {
+  error "chains without a good head: $headless"
+}
 
 # Budgets against the tree
 set ::clock_tree_built 1

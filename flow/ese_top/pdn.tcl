@@ -78,27 +78,65 @@ foreach keepout $keepouts {
 # Each bump feeds the M9 straps of its own rail under its pad. Each strap
 # under a pad is cut into four pins along its length, so that the analysis
 # feeds the whole pad and not one point of it.
+set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
+set straps [dict create]
+foreach net_name {VDD VSS} {
+  dict set straps $net_name,M8 {}
+  dict set straps $net_name,M9 {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box getTechLayer] eq $m9} {
+        dict lappend straps $net_name,M9 [list [$box xMin] [$box xMax]]
+      } elseif {[$box getTechLayer] eq $m8} {
+        dict lappend straps $net_name,M8 [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    dict set straps $net_name,$layer [lsort -unique [dict get $straps $net_name,$layer]]
+  }
+}
+
+# Each pad is centred on the gap between a VDD strap and the VSS strap next
+# to it, on M9 across and on M8 along, so that it covers as many straps of
+# one rail as of the other. The bump pitch is a whole number of strap
+# pitches on both layers, so every site lands on such a gap, and the array
+# moves from the die's centre by at most a quarter of a strap pitch.
+proc gap_centre {nominal vdd_strap pitch dbu} {
+  lassign $vdd_strap low high
+  set gap [expr {($low + $high) / 2.0 / $dbu + $pitch / 4.0}]
+  return [expr {$gap + round(($nominal - $gap) / ($pitch / 2.0)) * $pitch / 2.0}]
+}
 set die [$block getDieArea]
 set bump_columns [expr {int([$die dx] / double($dbu) / $bump_pitch)}]
 set bump_rows [expr {int([$die dy] / double($dbu) / $bump_pitch)}]
-set first_x [expr {([$die dx] / double($dbu) - ($bump_columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {([$die dy] / double($dbu) - ($bump_rows - 1) * $bump_pitch) / 2}]
+set first_x [gap_centre [expr {([$die dx] / double($dbu) - ($bump_columns - 1) * $bump_pitch) / 2}] \
+  [lindex [dict get $straps VDD,M9] 0] $m9_strap_pitch $dbu]
+set first_y [gap_centre [expr {([$die dy] / double($dbu) - ($bump_rows - 1) * $bump_pitch) / 2}] \
+  [lindex [dict get $straps VDD,M8] 0] $m8_strap_pitch $dbu]
+
+proc covered {ranges low high dbu} {
+  set count 0
+  foreach range $ranges {
+    lassign $range strap_low strap_high
+    if {min($strap_high, $high) - max($strap_low, $low) >= $dbu} {
+      incr count
+    }
+  }
+  return $count
+}
 
 set sources {}
+set coverage {}
 foreach net_name {VDD VSS} sig_type {POWER GROUND} parity {0 1} {
   set net [$block findNet $net_name]
   set bterm [odb::dbBTerm_create $net $net_name]
   $bterm setSigType $sig_type
   $bterm setIoType INOUT
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m9} {
-        lappend straps [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
   for {set column 0} {$column < $bump_columns} {incr column} {
     for {set row 0} {$row < $bump_rows} {incr row} {
       if {($column + $row) % 2 != $parity} {
@@ -110,8 +148,11 @@ foreach net_name {VDD VSS} sig_type {POWER GROUND} parity {0 1} {
       set pad_right [expr {round(($x + $bump_pad / 2) * $dbu)}]
       set pad_bottom [expr {round(($y - $bump_pad / 2) * $dbu)}]
       set pad_top [expr {round(($y + $bump_pad / 2) * $dbu)}]
+      lappend coverage [list $net_name \
+        [covered [dict get $straps $net_name,M9] $pad_left $pad_right $dbu] \
+        [covered [dict get $straps $net_name,M8] $pad_bottom $pad_top $dbu]]
       set pieces 0
-      foreach strap [lsort -unique $straps] {
+      foreach strap [dict get $straps $net_name,M9] {
         lassign $strap left right
         set left [expr {max($left, $pad_left)}]
         set right [expr {min($right, $pad_right)}]
@@ -134,6 +175,14 @@ foreach net_name {VDD VSS} sig_type {POWER GROUND} parity {0 1} {
     }
   }
 }
+
+# Every pad must cover the same number of M9 and of M8 straps of its rail
+set counts [lsort -unique [lmap pad $coverage {lrange $pad 1 2}]]
+if {[llength $counts] != 1} {
+  error "bump pads cover unequal numbers of straps of their rail (M9 M8): $counts"
+}
+puts [format "bumps: array at %.3f %.3f um, %d pads, each over %d M9 and %d M8 straps of its rail, %d VDD and %d VSS feed points" \
+  $first_x $first_y [llength $coverage] {*}[lindex $counts 0] [llength [dict get $sources VDD]] [llength [dict get $sources VSS]]]
 
 # The same pieces, as source points for sign-off's [power] table
 set channel [open $top_build/bump_sources.toml w]

@@ -73,6 +73,8 @@ set pin_edge_strap_keepout 0.756
 # 4 um wide with the 1 um spacing that wide metal needs. Every layer of the
 # kit has about 0.4 ohm a square, so the mesh needs this much metal to keep
 # the top's drop under 1.9% (see the IR report of the placed top).
+# Both mesh pitches divide the 50 um bump pitch and put the VSS strap half
+# a pitch from the VDD strap, so every bump pad sits over the same straps.
 set rail_width 0.018
 set m5_strap_width 0.120
 set m5_strap_spacing 0.072
@@ -86,8 +88,8 @@ set m7_strap_pitch 5.400
 set tile_m7_strap_spacing 0.256
 set tile_m7_strap_pitch 1.600
 set m8_strap_width 2.000
-set m8_strap_spacing 1.000
-set m8_strap_pitch 6.000
+set m8_strap_spacing 1.125
+set m8_strap_pitch 6.250
 set m9_strap_width 4.000
 set m9_strap_spacing 1.000
 set m9_strap_pitch 10.000

@@ -199,6 +199,10 @@ handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(
 	cp $(TILE)/6_final.gds $(HANDOFF)/ese_tile/ese_tile.gds
 	cp $(TOP_HANDOFF) $(TOP_HANDOFF_SDC) $(HANDOFF)/ese_top/
 	cp $(TOP)/6_final.gds $(HANDOFF)/ese_top/ese_top.gds
+	for corner in slow typical fast; do \
+		ESE_CORNER=$$corner $(TOP_RUN) scripts/report_clock_latency.tcl 2>&1 | tee $(TOP)/logs/clock_latency_$$corner.log; \
+	done
+	grep -h "^latency" $(TOP)/logs/clock_latency_*.log > $(HANDOFF)/ese_top/clock_latency.txt
 	ls -l $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
 
 # Every level from a clean checkout, the sign-off runs and the project's own
