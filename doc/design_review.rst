@@ -161,7 +161,8 @@ Plan review
        and the top's registers are balanced against the root gate and
        that insertion delay.
      - Placed and routed timing of every ``strobe_code`` bit at the slow
-       corner, and sign-off's clocks check on the registers at ports.
+       corner, and sign-off's clocks check on the registers at ports, in
+       the clean-checkout ``make signoff`` run of commit da36683.
    * - The IR model fed each rail from every 50 um site, twice the bumps
        that the array holds. A 50 um array over the die has 40 sites, 20
        a rail. The top's drop was understated about two times.
@@ -171,7 +172,10 @@ Plan review
        top at full load, and the grid is sized for that.
      - The IR estimate at placement with the planned bump sources, then
        sign-off's IR check at both levels for the functional and the
-       shift workload.
+       shift workload. The built die holds 36 bumps, 18 a rail, fed
+       from 144 strap points a rail (see Closure below), and the
+       clean-checkout ``make signoff`` run of commit da36683 gives the
+       drops.
    * - The 58% utilization was not tied to a stage. At global placement
        the tile reads about 50%, which a floorplan check would take as a
        miss.
@@ -262,3 +266,64 @@ interface.
      - minor
      - The output ``pat_batch_valid``.
      - ``test=batches`` and ``test=core_reset``.
+
+Closure
+-------
+
+The first whole sign-off of the routed top, and a reading of its
+figures, found these faults in the built design. Each fix is in the flow
+or the testbench, and each row is covered by the clean-checkout
+``make signoff`` run of commit da36683 (*ese_top closure* in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The fabric registers headed chains 0 and 1, so ``scan_in[0]``
+       and ``scan_in[1]``, with the 450 ps input delay of a core port,
+       reached ``hclk`` registers under the 1 ns bound on every ``clk``
+       to ``hclk`` path and missed setup by 223.5 ps at SS.
+     - serious
+     - Every chain segment starts with a core flop. The fabric
+       registers sit behind four core flops in chains 0 and 1.
+     - Sign-off's slack in ``func`` at SS, TT and FF, and flat timing.
+   * - A chain head is a port register of its ``scan_in``, and the first
+       flop of a stretch of the spine could sit on a late leaf: chain
+       21's head arrived 63.4 ps from the top registers' mean against 50.
+     - serious
+     - The clock tree stage picks each head after the tree, a core flop
+       within 25 ps of the mean at both corners and on no SRAM's leaf.
+     - Sign-off's clocks check (port skew at every corner and mode).
+   * - The tree's register mean took in the fabric registers, because
+       their keys were database names that the timer's names never
+       matched, which put the mean about 20 ps early.
+     - minor
+     - The keys are the timer's names.
+     - The balance lines of the clock tree stage's log, and the clocks
+       check.
+   * - Each VSS bump pad covered one M9 strap of its rail and each VDD
+       pad two, so VSS had 72 feed points against 144.
+     - minor
+     - Pads are centred on the gap between a VDD and a VSS strap on M9
+       and M8, and the M8 pitch of 6.25 um divides the 50 um bump pitch.
+       The power grid stage stops when two pads cover different numbers
+       of straps.
+     - The power grid stage's log, and sign-off's ir for both rails and
+       both workloads.
+   * - Equivalence read the 32 tile ``scan_in`` pins, which the top's
+       chain segments feed after synthesis, as differing.
+     - minor
+     - The comparison holds them at 0 with ``scan_en`` low, where every
+       tile register ignores them, as the tile's own equivalence proves.
+     - Sign-off's equiv and rtl.
+   * - The swap's length was bounded (40 cycles) but not stated, so a
+       swap one cycle longer passed the testbench (top mutant 8).
+     - minor
+     - *Interface* states the exact swap length, and the testbench
+       checks it on every swap.
+     - ``test=workload`` and the other runs, and sign-off's mutants.
+
