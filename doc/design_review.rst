@@ -162,7 +162,7 @@ Plan review
        that insertion delay.
      - Placed and routed timing of every ``strobe_code`` bit at the slow
        corner, and sign-off's clocks check on the registers at ports, in
-       the clean-checkout ``make signoff`` run of commit da36683.
+       the clean-checkout ``make signoff`` run of commit ca8e681.
    * - The IR model fed each rail from every 50 um site, twice the bumps
        that the array holds. A 50 um array over the die has 40 sites, 20
        a rail. The top's drop was understated about two times.
@@ -174,7 +174,7 @@ Plan review
        sign-off's IR check at both levels for the functional and the
        shift workload. The built die holds 36 bumps, 18 a rail, fed
        from 144 strap points a rail (see Closure below), and the
-       clean-checkout ``make signoff`` run of commit da36683 gives the
+       clean-checkout ``make signoff`` run of commit ca8e681 gives the
        drops.
    * - The 58% utilization was not tied to a stage. At global placement
        the tile reads about 50%, which a floorplan check would take as a
@@ -273,7 +273,7 @@ Closure
 The first whole sign-off of the routed top, and a reading of its
 figures, found these faults in the built design. Each fix is in the flow
 or the testbench, and each row is covered by the clean-checkout
-``make signoff`` run of commit da36683 (*ese_top closure* in ``runs/``).
+``make signoff`` run of commit ca8e681 (*ese_top closure* in ``runs/``).
 
 .. list-table::
    :header-rows: 1
