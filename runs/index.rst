@@ -5,7 +5,9 @@ One row a run that decided something. Setup and hold are at the slow
 (SS) and fast (FF) corners of the ``func`` mode with ideal clocks unless
 the stage says otherwise. ``SLOTS`` is 2 before commit 8e06a8e and 1
 from it on. Records: *ese_tile through global placement*, *ese_top through
-global placement*, *ese_top second pass: pin edge, fabric clock and ECO*, *Testbench and mutants*, *ese_tile clock tree and global route, one slot a
+global placement*, *ese_top second pass: pin edge, fabric clock and ECO*,
+*ese_top closure: chain heads, bump feeds and flat case analysis*,
+*ese_top chain order*, *Testbench and mutants*, *ese_tile clock tree and global route, one slot a
 pin*, and the tile's chain, tree, route and sign-off records beside this
 file (the routed row is the one-slot tile of those records).
 
@@ -31,6 +33,10 @@ top    7f0c97c   global route            +21.4 ps   0      +5.0 ps    0         
 top    435b32d   ECO, final, GDS         +5.4 ps    0      +2.2 ps    0         0      hold buffers 6.40%
 top    de805c0   global route            +11.6 ps   0      +5.0 ps    0         --     470.88 x 214.11 um die
 top    de805c0   ECO, final, GDS         +18.8 ps   0      +4.7 ps    0         0      hold buffers 6.76%
+top    c3b0ed7   global route            +27.6 ps   0      +5.1 ps    0         --     470.88 x 214.11 um die
+top    c3b0ed7   ECO, final, GDS         +6.3 ps    0      +7.2 ps    0         0      hold buffers 5.80%
+tile   ca8e681   clean make signoff      +22.4 ps   0      +2.2 ps    0         0      58.6% of 6,163 um2
+top    ca8e681   clean make signoff      +6.3 ps    0      +3.8 ps    0         0      hold buffers 5.80%
 =====  ========  ======================  =========  =====  =========  ========  =====  ========================
 
 The first top row uses the two-slot tile views and the second the
@@ -46,9 +52,13 @@ and sign-off*). The tile rows of d76385f and ccbb057 are in *ese_tile
 outline for the 58% utilization target*.
 
 The rows of 7f0c97c, 435b32d and de805c0 are in *ese_top second pass:
-pin edge, fabric clock and ECO*. The 435b32d top is the 7f0c97c route
+pin edge, fabric clock and ECO*. The c3b0ed7 rows (working tree, 8
+threads) and the ca8e681 rows (``make -j2 signoff THREADS=7`` in a clean
+clone) are in *ese_top closure: chain heads, bump feeds and flat case
+analysis*, and the chain order before and after in *ese_top chain order*. The 435b32d top is the 7f0c97c route
 with the first ECO; its DRC count is sign-off's, and the flow's figures
-there are on extracted parasitics.
+there are on extracted parasitics. The ca8e681 rows give sign-off's
+worst setup and hold over every mode and corner.
 
 Layout pictures: ``ese_tile_final.png`` and ``ese_top_final.png`` are the
 final stage's ``reports/final.png`` of each level, reduced with
