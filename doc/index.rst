@@ -13,8 +13,11 @@ document               contents
                        main sizes and margins
 *Interface*            ports, registers, slot rules, pipeline timing, resets and test
                        modes, as seen from outside
-*Integration notes*    clocks, resets, the pattern sequencer's and the tester's duties,
-                       port budgets, bumps and power, and the hand-off views
+*Integration notes*    pins, clocks and latency, port budgets, resets, the pattern
+                       sequencer's and the tester's duties, bumps and power, the hand-off
+                       views, and the open items
 *Design review*        the faults found in review, their fixes and the runs that cover
                        them
+*Release 1.0*          what release 1.0 holds, the run that gives its figures, what is
+                       closed and open, and how to rebuild it
 =====================  ==================================================================

@@ -33,7 +33,7 @@ ese_top,bench_shift_end_ns,2070
 ese_top,bench_shift_start_ns,56.8
 ese_top,bench_swap_cycles,19
 ese_top,bench_tag_to_strobe_cycles,3
-ese_top,cell_area_um2,2278.33
+ese_top,cell_area_um2,2253.76
 ese_top,core_area_um2,100220
 ese_top,die_area_um2,100820
 ese_top,excepted_endpoints,1600
@@ -41,8 +41,8 @@ ese_top,exceptions,15
 ese_top,hold_slack_ns,0.003805
 ese_top,max_delays_ns,1
 ese_top,period_ns,1
-ese_top,power_mw,77.2626
+ese_top,power_mw,77.2613
 ese_top,setup_slack_ns,0.006289
 ese_top,synth_cells,10642
 ese_top,timed_endpoints,30385
-ese_top,wire_length_um,369017
+ese_top,wire_length_um,366369
