@@ -46,9 +46,8 @@ CI (``.ci/run``)           passed in 19 minutes on 4 threads, commit da36683
 =========================  ==================================================
 
 The design counts as signed off only when both levels give SIGNOFF PASS
-and the project's own checks pass in the release run. Any miss stands in
-``signoff/pending`` with its figure and cause, and the release is then
-the best routed database, not signed off.
+and the project's own checks pass in the release run, and both did. No
+check is pending.
 
 The tile was signed off before at commit 1dc13a6 (SIGNOFF PASS, 27
 checks) and in a clean clone of commit 435b32d. The release run rebuilt
