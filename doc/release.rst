@@ -41,7 +41,7 @@ check                      result on the release commit
 project's own checks       all pass (chains, shift simulation, targets,
                            routed floorplan, power and IR, flat timing,
                            four-state check)
-CI (``.ci/run``)           passed in 19 minutes on 4 threads, commit da36683
+CI (``.ci/run``)           passed in 18 minutes on 4 threads, commit bf33f5a
                            (same design files), empty ``HOME``
 =========================  ==================================================
 

@@ -101,8 +101,8 @@ registers, the four-state check of the control outputs after reset,
 `signoff run signoff/ese_top.toml --only lock,design,bench,mutants,coverage`,
 the tile flow through global placement with its floorplan check and
 `signoff run --early`, and the top flow through its power grid with its
-floorplan check and `signoff run --early`. It passed in 19 minutes on 4
-threads in a clean clone of commit da36683 with an empty `HOME`.
+floorplan check and `signoff run --early`. It passed in 18 minutes on 4
+threads in a clean clone of commit bf33f5a with an empty `HOME`.
 
     make signoff THREADS=8
 
