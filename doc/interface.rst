@@ -254,9 +254,9 @@ Registers
 ========  ================  ======  =======================================================================
 offset    name              access  fields
 ========  ================  ======  =======================================================================
-0x000     ``ID``            RO      [31:16] 0x5E5E, [3:0] ``SLOTS``
+0x000     ``ID``            RO      [31:16] 0x5E5E, [7:4] revision, [3:0] ``SLOTS``
 0x004     ``CTRL``          RW      [0] ``START``, write 1 to start a search, reads 0; [8] ``IRQ_EN``
-0x008     ``STATUS``        RO      [0] ``BUSY``; [1] ``DONE``, write 1 to clear; [2] ``SWAP``; [7:4] active batch; [8] ``pat_batch_valid``
+0x008     ``STATUS``        RO      [0] ``BUSY``; [1] ``DONE``, write 1 to clear; [2] ``SWAP``; [3] ``LIMIT``; [7:4] active batch; [8] ``pat_batch_valid``
 0x00C     ``BATCH_COUNT``   RW      [4:0] number of batches, 1 to 16, reset 1
 0x010     ``REPEAT_LIMIT``  RW      [15:0] measured repeat ends per batch, 0 for no limit, reset 0
 0x014     ``LAST_REPEATS``  RO      [15:0] measured repeat ends of the last batch that ended
@@ -268,6 +268,22 @@ Unused bits read 0 and ignore writes. ``BUSY`` is set by ``START`` and
 cleared when the last unload of the search is written, in the same cycle
 as ``DONE`` is set. ``ahb_irq`` is high while ``DONE`` and ``IRQ_EN``
 are both set.
+
+``LIMIT`` tells the host that ``REPEAT_LIMIT`` stopped at least one slot
+of the search, so it need not read all 4,096 results to find out. It is
+set when a swap writes a result with ``valid`` set and ``converged``,
+``out_of_range`` and ``no_compare`` clear (see Settings and results).
+It is cleared when a write of 1 to ``START`` is accepted and by the core
+reset, and writes to ``STATUS`` leave it unchanged. A read that returns
+``DONE`` set and ``BUSY`` clear returns the final ``LIMIT`` of the search
+that set ``DONE``, including a slot stopped in its last batch, because
+that batch's results are written before ``DONE`` is set. A batch whose
+last active slot converges at the marker that reaches ``REPEAT_LIMIT``
+writes that slot as converged, so it does not set ``LIMIT``.
+
+The revision field of ``ID`` is 0 in release 1.0 and 1 in release 1.1.
+``LIMIT`` first appears in revision 1, and in revision 0 ``STATUS[3]``
+reads 0.
 
 While ``BUSY`` is set, a write of 1 to ``START`` and any write to
 ``BATCH_COUNT``, ``REPEAT_LIMIT`` or ``BATCH_ENTRY`` end with ERROR and
@@ -293,6 +309,12 @@ marker in the cycle ``pat_batch_valid``    that marker is the skipped one
 rises
 ``DONE`` cleared as a search ends          ``DONE`` is set
 ``START`` with ``DONE`` set                accepted; ``DONE`` stays set until the host clears it
+``START`` with ``DONE`` and ``LIMIT`` set  accepted; ``LIMIT`` clears, ``DONE`` stays set, and ``LIMIT``
+                                           then belongs to the running search
+``LIMIT`` set and ``START`` in one cycle   cannot meet, because ``START`` is refused while ``BUSY`` is
+                                           set and results are written only while it is set
+slot converges at the limit's marker       written as converged, so ``LIMIT`` is not set by it
+``LIMIT`` set and core reset               the reset clears ``LIMIT``
 =========================================  ===================================================================
 
 AHB-Lite transfers
