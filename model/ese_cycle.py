@@ -3,8 +3,8 @@
 It refines the functional slot model with the pin pipeline, the marker and
 compare alignment, the skip rule, swaps and batches. Counts are kept per
 cycle with their own saturation, while the decision itself is the
-functional model's. The swap and sequencer latencies that the interface
-specification leaves to the implementation are parameters.
+functional model's. The swap and sequencer latencies are parameters, and
+their defaults are those of the RTL at its own SLOTS.
 """
 
 from dataclasses import dataclass
@@ -14,18 +14,29 @@ from ese_slot import COUNT_MAX, EDGES, MODE_OFF, PINS, SLOTS, Slot, entry_edge
 TAG_TO_STROBE = 3
 MARKER_TO_TAG = 4
 
+# A swap walks 16 table rows a slot, one row a cycle
+SWAP_ROWS = 16 * SLOTS
+
 
 @dataclass(frozen=True)
 class Timing:
+    """Swap events are counted from the swap's first table access.
+
+    The defaults give the built swap: first access 3 cycles after
+    pat_batch_valid falls, LAST_SWAP of SWAP_ROWS for a swap that only loads
+    or only unloads and SWAP_ROWS + 3 for one that does both, and
+    pat_batch_valid low for SWAP_ROWS + 6 cycles between two batches.
+    """
     start_to_swap: int = 4
     end_to_fall: int = 3
-    fall_to_swap: int = 1
-    load_cycles: int = 34
-    load_to_rise: int = 2
-    swap_cycles: int = 36
+    fall_to_swap: int = 3
+    load_cycles: int = SWAP_ROWS
+    load_to_rise: int = 4
+    swap_cycles: int = SWAP_ROWS + 3
 
     def __post_init__(self):
-        assert self.swap_cycles <= 40
+        # The 40-cycle bound holds for one or two slots only
+        assert self.swap_cycles <= 40 or SLOTS > 2
         assert self.end_to_fall < 16
 
 
@@ -138,8 +149,12 @@ class CycleTop:
         if incoming is not None:
             self._at(self.cycle + timing.load_cycles - 1, ("load", None, incoming))
             self._at(self.cycle + timing.load_cycles - 1 + timing.load_to_rise, ("rise", None, incoming))
+        # An unload alone ends with the last result write but spans only its own rows
         span = timing.swap_cycles if outgoing is not None else timing.load_cycles
-        self._at(self.cycle + span - 1, ("finish", incoming is None, span))
+        length = timing.load_cycles
+        if outgoing is not None and incoming is not None:
+            length = timing.swap_cycles
+        self._at(self.cycle + span - 1, ("finish", incoming is None, length))
 
     def _load(self, index):
         entry = self.entries[index]

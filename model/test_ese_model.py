@@ -190,6 +190,28 @@ def test_cycle_level_matches_functional(name, timing):
     assert sequencer.measured_per_batch == measured
 
 
+def test_default_swap_is_the_built_one():
+    top = CycleTop()
+    top.count = 3
+    top.start()
+    falls, gaps, lengths = [], [], []
+    valid_before = False
+    while top.busy and top.cycle < 2000:
+        _, _, valid = top.outputs()
+        if valid and not valid_before:
+            lengths.append(top.last_swap)
+            if falls:
+                gaps.append(top.cycle - falls[-1])
+        if valid_before and not valid:
+            falls.append(top.cycle)
+        valid_before = valid
+        top.clock([0] * PINS, [(0, False)] * PINS, top.cycle % 20 == 0)
+    lengths.append(top.last_swap)
+    assert not top.busy
+    assert gaps == [16 * SLOTS + 6] * 2
+    assert lengths == [16 * SLOTS, 16 * SLOTS + 3, 16 * SLOTS + 3, 16 * SLOTS]
+
+
 def test_workload_figures():
     sequencer, _ = cycle_results(CASES["workload"], Timing())
     delays = [delay for delay in sequencer.mismatch if sequencer.compared[delay] and sequencer.mismatch[delay] == 0]
@@ -199,9 +221,12 @@ def test_workload_figures():
 
 
 def test_sweep_puts_a_marker_on_the_rise():
-    sequencer, _ = cycle_results(CASES["batches"], Timing())
+    timing = Timing()
+    sequencer, _ = cycle_results(CASES["batches"], timing)
     assert 0 in sequencer.rise_offsets
-    assert set(range(-20, 4)) <= sequencer.rise_offsets
+    # Markers 16 cycles apart can fall no earlier in a swap than this
+    earliest = 16 - timing.end_to_fall - (16 * SLOTS + 6)
+    assert set(range(earliest, 4)) <= sequencer.rise_offsets
 
 
 def test_codes_fit_the_vector_set():
