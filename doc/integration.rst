@@ -328,13 +328,50 @@ Changing ``scan_en`` (between shift and capture):
    before ``clk`` rises again. The stop therefore lasts at least 12 ns.
 #. Restart ``clk``.
 
-``scan_en`` is not timed as a clocked input. It reaches every scan flop
-(about 34,000 in the tiles alone) and the leaf clock gates across the die
-through a buffer tree that is planned at under 2 ns at the slow corner.
-The 10 ns cover that five times, and the 2 ns keep the change behind the
-insertion delay of the last pulse. The tree's latest arrival on the
-final layout has not been measured, because every mode's SDC holds
-``scan_en`` constant.
+``scan_en`` is not timed as a clocked input, because every mode's SDC
+holds it constant. It reaches the SE pins of 36,424 scan flops (2,240 in
+the top and 4,273 in each tile) and the test enables of the 1,024 leaf
+clock gates in the tiles. The nine root gates of the top have their test
+enable tied low. The tree was planned at under 2 ns at the slow corner.
+On the final layout the top's part is a chain of 20 buffers from the
+west-edge port to tile 7, the last tile on the chain, which it reaches
+after 2.76 ns.
+
+``scripts/check_scan_enable.sh`` measures the tree in ``sta`` from the
+final netlists and SPEFs, with 5% OCV and the clock uncertainty of the
+mode SDCs. It releases ``scan_en``, gives it an input delay of 0 on the
+ungated ``clk`` and checks every SE pin against the edge that reaches its
+own register or gate through the built clock tree. We count every pin as
+if its root gate passed every edge, which is pessimistic, since the first
+pulse after a restart reaches group 0 alone. The lead is how long before
+the next rising edge at the ``clk`` port ``scan_en`` must change, and the
+lag how long after the last rising edge it may change. Both include the
+setup or hold time of the pin. The tile and the top were also measured
+alone, the top with the tiles as their Liberty views. The figures below
+come from the build of the working tree of commit bcc1e6d, with the final
+netlists of 26 December 2026 (tile 12:30, top 13:54).
+
+=========  ======  ======  ===============  =================  ========  =======
+design     corner  pins    latest arrival   earliest arrival   lead      lag
+=========  ======  ======  ===============  =================  ========  =======
+tile       SS       4,401  355 ps           86 ps              367 ps    88 ps
+tile       FF       4,401  197 ps           55 ps              191 ps    77 ps
+top        SS       2,240  2,757 ps         54 ps              2,433 ps  471 ps
+top        FF       2,240  1,510 ps         28 ps              1,318 ps  304 ps
+flat       SS      37,448  3,144 ps         54 ps              2,924 ps  471 ps
+flat       FF      37,448  1,724 ps         28 ps              1,567 ps  304 ps
+=========  ======  ======  ===============  =================  ========  =======
+
+The flat design at SS sets both sides. The largest lead belongs to the
+test enable of a leaf clock gate in tile 7, which ``scan_en`` reaches
+after 3.13 ns and the clock 0.33 ns after the edge. The stop must
+therefore end at least 2.92 ns, or 3 cycles, after ``scan_en`` changes,
+and the 10 ns leave 7.08 ns of margin. The largest lag belongs to a top
+register on the first buffer after the port, which ``scan_en`` reaches
+after 55 ps and the clock after 515 ps. A change 471 ps after the last
+rising edge meets its hold time. That is 29 ps before ``clk`` falls, so
+no wait is needed after the fall, and the 2 ns are all margin. At FF the
+clock arrives earlier and both figures are smaller.
 
 A capture takes one frame. Load the chains, stop ``clk``, lower
 ``scan_en`` and apply the primary inputs. Run ``clk`` for five cycles,
@@ -566,8 +603,12 @@ Open, or known weaknesses:
 * The SRAM model has a typical timing view only and no power model or
   layout. Timing through the SRAMs, and all power and IR figures of the
   top, are estimates.
-* The ``scan_en`` tree is held by case analysis in all modes and is not
-  timed. The 10 ns before ``clk`` restarts rest on the planned 2 ns.
+* The ``scan_en`` tree is held by case analysis in every mode and is
+  timed only by ``scripts/check_scan_enable.sh``. Its latest arrival is
+  3.14 ns at SS on the final layout against the planned 2 ns, because
+  the top drives it through a chain of 20 buffers. A change must come
+  2.92 ns before ``clk`` restarts, and the 10 ns of the scan protocol
+  leave 7.08 ns of margin.
 * Eight mutants survive at the two levels. For none of them was a port
   sequence within *Interface* found that shows it, and the reasons for
   the five tile survivors rest on reading the RTL only (*Testbench and

@@ -162,13 +162,21 @@ top-shift: $(TOP)/6_final.odb $(TILE)/6_final.odb
 flat-timing: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	scripts/check_flat_timing.sh
 
+# scan_en from its port to every SE pin of the tile, the top and the flat
+# design, at both corners
+.PHONY: scan-enable
+scan-enable: $(TILE)/6_final.odb $(TOP)/6_final.odb $(TOP_TILE_VIEWS)
+	@mkdir -p $(TOP)/logs
+	ESE_TILE_VIEWS=$(TOP_TILE_ABSTRACT) scripts/check_scan_enable.sh 2>&1 | tee $(TOP)/logs/check_scan_enable.log
+
 # The whole sign-off run of the routed top
 top-signoff: $(TOP)/6_final.gds
 	python3 scripts/bump_sources.py check
 	signoff run -j $(THREADS) signoff/ese_top.toml --out $(TOP)/signoff_full
 
 # Hand-off views of both levels in one folder each: GDS, LEF, Liberty at
-# each corner (one corner a session), netlist, SPEF and the mode SDCs
+# each corner (one corner a session), netlist, SPEF and the mode SDCs. The
+# 1.1 top's views go beside them (eco/eco1.mk).
 HANDOFF := build/handoff
 $(TOP)/stamps/handoff.sha: flow/ese_top/handoff.tcl $(TOP)/6_final.odb $(TOP_COMMON) constraints/ese_top/views.sdc FORCE
 	$(stamp)
@@ -193,7 +201,7 @@ $(TOP_HANDOFF_SDC) &: $(TOP)/stamps/handoff_sdc.sha
 
 .PHONY: handoff
 handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(TOP_HANDOFF_SDC) $(TOP)/6_final.gds
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
 	mkdir -p $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
 	cp $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(HANDOFF)/ese_tile/
 	cp $(TILE)/6_final.gds $(HANDOFF)/ese_tile/ese_tile.gds
@@ -205,13 +213,15 @@ handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(
 	grep -h "^latency" $(TOP)/logs/clock_latency_*.log > $(HANDOFF)/ese_top/clock_latency.txt
 	ls -l $(HANDOFF)/ese_tile $(HANDOFF)/ese_top
 
-# Every level from a clean checkout, the sign-off runs and the project's own
-# checks. Each check runs even when an earlier one fails (make -k), and the
-# run fails if any of them does.
+# Every level from a clean checkout, release 1.1's ECO included, the sign-off
+# runs and the project's own checks. Each check runs even when an earlier one
+# fails (make -k), and the run fails if any of them does.
 .PHONY: signoff
 signoff:
 	$(MAKE) -k tile-signoff tile-targets tile-shift tile-power ci-fourstate \
-		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing handoff
+		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing scan-enable handoff \
+		eco1-signoff eco1-check-routed eco1-targets eco1-chain-check eco1-shift eco1-power eco1-flat-timing \
+		eco1-scan-enable eco1-handoff
 
 # CI takes the top through its power grid only, which is enough for the
 # floorplan check and for early sign-off of the constraints and taps. It
