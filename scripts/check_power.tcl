@@ -104,7 +104,7 @@ puts [format "%-8s full load %8.4f mW, idle %8.4f mW (standard cells)" $level $f
 # The top's tiles are macros there, and their power is a fixed figure from
 # their own run. Add each copy's standard-cell power from the tile's own full
 # and idle runs instead, so the ratio is the chip's.
-if {$level eq "ese_top"} {
+if {[string match ese_top* $level]} {
   set tile_full [load_run $folder ese_tile full test=workload func]
   set tile_idle [load_run $folder ese_tile idle test=idle func]
   set table $folder/${level}_full/power/instances.tsv
