@@ -327,3 +327,66 @@ or the testbench, and each row is covered by the clean-checkout
        checks it on every swap.
      - ``test=workload`` and the other runs, and sign-off's mutants.
 
+
+Change review: release 1.1
+--------------------------
+
+The change request for the repeat-limit flag and the revision field was
+reviewed before work began, by reading *Interface*, *Specification* and
+the top's RTL. The reviewer looked for ambiguity, for requests that meet
+at the limits, and for ECO steps that contradict each other. The fixes
+are in *Interface* and in the change section of *Specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Search A ends limited (``DONE`` and ``LIMIT`` set). The host
+       writes ``START`` without clearing ``DONE``, which is accepted and
+       clears ``LIMIT``. A read then gives ``DONE`` set with ``LIMIT``
+       clear, which is neither A's final value nor B's.
+     - high
+     - ``LIMIT`` is final in a read that returns ``DONE`` set and
+       ``BUSY`` clear, for the search that set ``DONE``. A ``START``
+       accepted with ``DONE`` set clears ``LIMIT``, and ``DONE`` stays
+       set.
+     - ``test=pins`` (``START`` with ``DONE`` and ``LIMIT`` set, and the
+       first read with ``BUSY`` clear checked in every search).
+   * - Only read bits 3 and 4 change, but their fan-in cones hold the
+       read-word mux over all six SRAM wrappers, which is spine-long and
+       was repaired in 1.0. Taking whole cones would put unrepaired logic
+       in its place.
+     - medium
+     - The patch is the logic difference. It keeps every 1.0 net whose
+       function the patched synthesis needs, and adds the term of each
+       read bit at the output of that bit's 1.0 mux.
+     - The ECO's run record (its cell list), and sign-off's equiv
+       against the patched synthesis.
+   * - A repair after fill finds no free site, an upsized start cell
+       can't be legalized with no cell moved, and the route and
+       extraction are then stale. The repair buffers and the scan, clock,
+       reset and input nets fall outside bounds taken from the cone.
+     - medium
+     - The stage order is place, route, extract, repair (buffers and new
+       cells only), route, fill and extract. The bounds add a repair
+       allowance, the nets that take new pins and a rip-up allowance,
+       and fill is counted apart.
+     - The 1.1 sign-off's frozen check and its goals.
+   * - A new sink joins an existing clock leaf, which then carries more
+       load, so "clock tree frozen except new sinks" can't hold.
+     - medium
+     - The frozen table's ``except`` names the flag and the leaf that
+       takes it. The run record gives the arrival shift of the leaf's
+       other sinks in every mode at SS and FF.
+     - The 1.1 sign-off's frozen check, and the ECO's run record.
+   * - Batch 0's limit sets ``LIMIT``. Batch 1's last slot then
+       converges at the limit's marker. "Leaves ``LIMIT`` clear" is
+       false, because the flag is sticky.
+     - low
+     - Such a batch does not set ``LIMIT``.
+     - ``test=pins`` (the last active slots converge at the 11th marker,
+       once alone and once after a batch that set the flag).

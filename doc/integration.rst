@@ -562,6 +562,38 @@ reference from the sign-off command's ``at_mean_arrival``. The hand-off
 SDCs are those files read on the final database and written back by the
 timer, so they need neither.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``LIMIT`` in ``STATUS[3]`` and the revision field in
+``ID[7:4]`` (*Interface*, section Registers). Software can tell the two
+releases apart by the revision, 0 in 1.0 and 1 in 1.1, and can read
+``LIMIT`` once ``DONE`` is set and ``BUSY`` clear instead of reading all
+4,096 results. The tiles are the same in both releases.
+
+For the chip, 1.1 is the 1.0 block with 66 cells added and 6 buffers of
+their repair, built as an ECO on the routed 1.0 database. The frozen
+check holds its pins, pin order, outline and the place of every 1.0 cell
+unchanged, so the LEF, the bump map and the power grid are those of 1.0.
+What does change:
+
+* The flag's scan flop joins the chain that runs through
+  ``u_settings_0.rdata[63]``, which is one flop longer. Test patterns
+  must be generated from the 1.1 netlist, since every bit after the flag
+  on that chain moves by one place and changes its polarity.
+* The flag sits on the clock leaf ``clknet_leaf_84_top_clk``. The run
+  record *ese_top ECO 1* in ``runs/`` gives the arrival shift of its
+  other five sinks. Port budgets and the clock latency are those of 1.0.
+* The read path of ``ahb_hrdata[3]`` and ``[4]`` gains one ``OR2`` ahead
+  of its response register in the core domain.
+
+``make handoff`` writes the 1.1 top's views into
+``build/handoff/ese_top_eco1`` beside those of 1.0, with the same files
+and the same notes as above (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, the SDC of each mode and the clock latency). Its targets
+are ``eco1-gds`` and ``eco1-handoff``, and ``eco1-power`` writes its
+power and IR reports.
+
 Open items and known weaknesses
 -------------------------------
 
@@ -603,6 +635,14 @@ Open, or known weaknesses:
 * The SRAM model has a typical timing view only and no power model or
   layout. Timing through the SRAMs, and all power and IR figures of the
   top, are estimates.
+* In 1.1, ``LIMIT`` is checked exactly only in the testbench runs that
+  write every pin's settings (``test=pins`` and parts of ``test=regs``
+  and ``test=core_reset``). In the other runs, unwritten settings
+  entries could set it, so the testbench holds only the rules that do
+  not depend on the table there.
+* The ECO's planner matches nets by their values on 8,192 random
+  vectors, which is not a proof. Sign-off's equivalence check of the 1.1
+  top against the patched synthesis is what proves the patch.
 * The ``scan_en`` tree is held by case analysis in every mode and is
   timed only by ``scripts/check_scan_enable.sh``. Its latest arrival is
   3.14 ns at SS on the final layout against the planned 2 ns, because
@@ -615,9 +655,6 @@ Open, or known weaknesses:
   mutants* in ``runs/``).
 * A register write cut by a core reset of 6 cycles or less is carried
   out after the reset. That is outside the 16-cycle minimum.
-* The reference model's default swap timing is that of two slots a pin
-  (a load of 34 cycles), not the built swap's. The vectors do not depend
-  on it, since the testbench checks the swap at the ports.
 * The Liberty views cover functional mode only. A chip-level timing run
   of shift or capture needs the netlists, the SPEFs and the mode SDCs.
 * The three SPEF files of a level are the same, because the kit has one

@@ -495,3 +495,101 @@ flat timing across the hierarchy. A floorplan check holds the placed
 design to the floorplan and scan targets (utilization, pin sides, macro
 orientation, chains, routing layers). The faults that the design review
 found and the runs that cover them are listed in *Design review*.
+
+Change 1: repeat-limit flag (release 1.1)
+-----------------------------------------
+
+After a search the test program had to read all 4,096 result words to
+learn whether ``REPEAT_LIMIT`` had stopped any slot short. Release 1.1
+adds ``STATUS[3]`` (``LIMIT``), which is set by a swap that writes such a
+result, and a revision field in ``ID[7:4]``, which reads 1. *Interface*
+gives both fields, the cases where requests meet, and the revision in
+which each field appears. Everything else is unchanged, and the tiles are
+not touched.
+
+The flag is set from the result write request, that is the swap's write
+valid and the unload data at the result SRAMs' wrapper inputs, so it
+rises one cycle before the SRAM write and two before ``DONE``. A read
+that returns ``DONE`` set and ``BUSY`` clear therefore always sees the
+search's final value.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable as it was. Its RTL, constraints and flow
+scripts are unchanged, so ``make`` still builds the 1.0 top and
+``signoff/ese_top.toml`` still signs it off. The RTL change and the
+testbench and model change are patches in ``eco/``, which ``make``
+applies to a copy of the sources in ``build/eco1``. The patched RTL is
+synthesized with the 1.0 top's settings, and that netlist is the
+reference for sign-off's equivalence check.
+
+No tool computes a functional patch, so ``eco/plan_patch.py`` works out
+the logic difference. It simulates the patched RTL (in Yosys's generic
+cells, for its signal names), the patched synthesis and the routed 1.0
+netlist from the same random register, port and macro-output values, and
+takes a net of the patched synthesis from the 1.0 netlist wherever their
+values agree. Matching values on random stimulus is not a proof, and the
+equivalence check is what proves the result. A net that the stimulus
+seldom moves is never matched, and its logic is copied instead. The
+difference then holds:
+
+* the flag's scan flop, named as synthesis names it, and its next-state
+  cone, copied from the patched synthesis down to the 1.0 nets that carry
+  the result words, the write request, the reset and the decoded
+  ``START`` terms;
+* for read bits 3 and 4, a term that enters at the output of each bit's
+  1.0 mux, so the buffered and repaired read-word mux along the spine is
+  kept. The term is the crossing's answer, no table response, a register
+  read of ``STATUS`` (with the flag) or of ``ID``.
+
+The ECO is a scripted stage on the routed 1.0 database
+(``flow/ese_top_eco1``):
+
+#. The new cells are placed at the mean place of the cells on their nets,
+   in free sites, with every start cell locked. The final top has fill in
+   every free site, so the fill is taken out and put back at the end.
+#. The flag joins the clock leaf of the nearest register on the top's
+   root gate, the scan enable of its neighbour, and the chain segment of
+   the nearest top scan flop, between that flop and the next.
+#. Every net that took or lost a pin is routed again, and the routed
+   database is extracted in a session of its own.
+#. Repair may add buffers and may resize new cells only, without margins
+   so that it takes up only what the patch made worse. Whatever it
+   changes is legalized with every other cell locked and routed.
+#. The fill goes back, and the 1.0 top's final stage extracts and reports
+   the result.
+
+The 1.1 top has its own sign-off configuration,
+``signoff/ese_top_eco1.toml``, with the locked limits of the top, every
+item of the 1.0 top's sign-off, the routed tile's views for its levels
+check, and a frozen table against the routed 1.0 top that keeps pins,
+pin order, outline, placement and the clock tree.
+
+Bounds of the ECO
+~~~~~~~~~~~~~~~~~
+
+The 1.1 sign-off holds the frozen figures to these goals. The planner
+gives the difference as 66 cells (the flag, 51 cells of its next-state
+cone and 14 of the read terms), each driving one new net, and 90 nets of
+1.0 that feed them, among them the reset, the write request, the result
+words, the ``START`` terms and the two read bits' mux outputs.
+
+=================  =====  ==================================================================
+figure             bound  derivation
+=================  =====  ==================================================================
+``cells_moved``    0      every start cell is locked while the new cells are placed
+``cells_added``    82     66 cells of the difference, and a repair allowance of 16, one
+                          buffer for each result word's detector output, whose nets are the
+                          ones that cross the spine. Fill is not counted.
+``nets_rerouted``  239    66 nets of the difference; 93 nets that take or lose a pin (the
+                          90 input nets, the clock leaf, the scan enable and the chain net
+                          that is cut); 32 for the repair allowance (each buffer adds a net
+                          and splits one); and a rip-up allowance of 48, a quarter of those
+                          191, for neighbours that the router reroutes to clear spacing
+=================  =====  ==================================================================
+
+Fill is taken out and put back whole, and the fill stage gives every
+filler its row and site in its name, so only the fill beside the new
+cells differs from 1.0. Sign-off counts neither the fill that went nor
+the fill that came.

@@ -182,3 +182,19 @@ ci-bench-eco1: $(ECO1)/design.json
 	signoff run -j $(THREADS) signoff/ese_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_eco1
 
 ci: ci-bench-eco1
+
+# Run record of the ECO: clock arrival at the sinks of the flag's leaf in
+# 1.0 and 1.1, every mode at SS and FF, and the picture with the ECO marked
+.PHONY: eco1-record
+eco1-record: $(TOP)/6_final.odb $(TOP_ECO1)/6_final.odb
+	@mkdir -p $(TOP_ECO1)/leaf
+	leaf=$$(awk '/^clock leaf/ {print $$3}' $(TOP_ECO1)/reports/eco1_connections.rpt); \
+	for release in 1v0:$(TOP) 1v1:$(TOP_ECO1); do \
+		for mode in func shift capture; do \
+			ESE_LEAF_ODB=$${release#*:}/6_final.odb ESE_LEAF_SPEF=$${release#*:}/6_final.spef ESE_LEAF_NET=$$leaf \
+			ESE_MODE=$$mode $(TOP_RUN) eco/leaf_arrival.tcl > $(TOP_ECO1)/leaf/$${release%%:*}_$$mode.log 2>&1; \
+		done; \
+	done
+	grep -h "^arrival" $(TOP_ECO1)/leaf/1v0_*.log > $(TOP_ECO1)/leaf/1v0.txt
+	grep -h "^arrival" $(TOP_ECO1)/leaf/1v1_*.log > $(TOP_ECO1)/leaf/1v1.txt
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl 2>&1 | tee $(TOP_ECO1)/logs/image.log

@@ -421,11 +421,10 @@ def main():
     # Read bits: the term enters at the output of each bit's 1.0 mux
     answer = routed_net(generic["u_cdc.answer"], "u_cdc.answer")
     table_response = routed_net(generic["table_response"], "table_response")
-    in_registers = routed_net(generic["u_regs.in_registers"], "u_regs.in_registers")
     address = {}
     for bit in (2, 3, 4, 5, 6):
         address[bit] = routed_net(generic[f"u_cdc.core_addr[{bit}]"], f"u_cdc.core_addr[{bit}]")
-    report.append(f"answer {answer}, table_response {table_response}, in_registers {in_registers}")
+    report.append(f"answer {answer}, table_response {table_response}")
     report.append("address " + ", ".join(f"[{bit}] {net}" for bit, net in address.items()))
 
     def literal(match, positive):
@@ -448,10 +447,11 @@ def main():
         return new_net
 
     # Register read of offset 0 or 2 (addr[6:4] and addr[2] low) that the
-    # crossing answers and the table port doesn't
-    select_a = gate("AND4x1_ASAP7_75t_R", {"A": literal(answer, True), "B": literal(table_response, False),
-                                           "C": literal(in_registers, True), "D": literal(address[6], False)},
-                    "read term")
+    # crossing answers and the table port doesn't. The register read word
+    # decodes the offset alone, whatever the region, and only the table
+    # response overrides it.
+    select_a = gate("AND3x1_ASAP7_75t_R", {"A": literal(answer, True), "B": literal(table_response, False),
+                                           "C": literal(address[6], False)}, "read term")
     select_b = gate("AND3x1_ASAP7_75t_R", {"A": literal(address[5], False), "B": literal(address[4], False),
                                            "C": literal(address[2], False)}, "read term")
     select = gate("AND2x2_ASAP7_75t_R", {"A": select_a, "B": select_b}, "read term")

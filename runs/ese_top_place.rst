@@ -1,6 +1,11 @@
 ese_top through global placement
 ================================
 
+This record dates from before the flow read the mended clock-gate view,
+and its placement figures were not measured again afterwards. The routed
+figures of the current flow are in the run table and in *ese_top
+closure*.
+
 ``make top-place top-check top-early`` at 4 threads, with the tiles by
 their placement-based views (no tile clock tree yet), timed at the slow
 corner with ideal clocks, placement parasitics and 5% derates.

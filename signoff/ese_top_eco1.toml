@@ -151,8 +151,24 @@ report = "build/ese_tile/signoff_full/report.json"
 [frozen]
 start = "build/ese_top/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds the flag's scan flop to a leaf of the top's clock tree"
+except = ["u_regs.limit_q$_SDFFE_PP0P_"]
+reason = "the flag's scan flop is a new sink of the top's clock tree, on the leaf buffer clkbuf_leaf_84_top_clk (net clknet_leaf_84_top_clk), the leaf of the nearest register on the top's root gate, which drives one more clock pin; the check reports the new sink alone and refuses a name that matches no change, so the leaf is named here; the run record gives the arrival shift of the leaf's other five sinks in every mode at SS and FF"
+
+# The ECO's own bounds, derived in the change section of the specification:
+# the difference's 66 cells and a repair allowance of 16 (fill is not
+# counted), and its 66 nets, the 93 nets that take or lose a pin, two nets
+# for each allowed repair buffer and a rip-up allowance of 48
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 82
+
+[[goal]]
+figure = "nets_rerouted"
+max = 239
 
 # Power of the sustained search, without the table loads before it. The
 # sources are the M9 straps under each bump's 16 um pad, four points along
