@@ -540,8 +540,9 @@ difference then holds:
   ``START`` terms;
 * for read bits 3 and 4, a term that enters at the output of each bit's
   1.0 mux, so the buffered and repaired read-word mux along the spine is
-  kept. The term is the crossing's answer, no table response, a register
-  read of ``STATUS`` (with the flag) or of ``ID``.
+  kept. The term is the crossing's answer, no table response, and the
+  offset of ``STATUS`` (with the flag) or of ``ID``, since the register
+  read word is decoded from the offset alone.
 
 The ECO is a scripted stage on the routed 1.0 database
 (``flow/ese_top_eco1``):
