@@ -97,7 +97,7 @@ $(TOP_ECO1)/stamps/final.sha: flow/ese_top/final.tcl $(TOP_ECO1)/5_3_fill.odb $(
 	$(stamp)
 
 $(TOP_ECO1)/6_final.odb: $(TOP_ECO1)/stamps/final.sha | $(ECO1_ROOT)/build/ese_top
-	$(ECO1_RUN) flow/ese_top/final.tcl 2>&1 | tee $(TOP_ECO1)/logs/final.log
+	($(ECO1_RUN) flow/ese_top/final.tcl) 2>&1 | tee $(TOP_ECO1)/logs/final.log
 
 $(TOP_ECO1)/klayout.lyt: $(TILE_PLATFORM)/KLayout/asap7.lyt $(TOP_TILE_VIEWS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
