@@ -176,10 +176,11 @@ eco1-handoff: $(ECO1_HANDOFF) $(TOP_ECO1)/6_final.gds | $(ECO1_ROOT)/build/ese_t
 	grep -h "^latency" $(TOP_ECO1)/logs/clock_latency_*.log > $(HANDOFF)/ese_top_eco1/clock_latency.txt
 	ls -l $(HANDOFF)/ese_top_eco1
 
-# CI: the 1.1 bench, mutants and coverage on the patched copy
+# CI: the 1.1 bench and coverage on the patched copy. Its mutants take a
+# quarter of an hour and run in the 1.1 sign-off of make signoff.
 .PHONY: ci-bench-eco1
 ci-bench-eco1: $(ECO1)/design.json
-	signoff run -j $(THREADS) signoff/ese_top_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench_eco1
+	signoff run -j $(THREADS) signoff/ese_top_eco1.toml --only lock,design,bench,coverage --out build/signoff/ci_bench_eco1
 
 ci: ci-bench-eco1
 
@@ -188,7 +189,7 @@ ci: ci-bench-eco1
 .PHONY: eco1-record
 eco1-record: $(TOP)/6_final.odb $(TOP_ECO1)/6_final.odb
 	@mkdir -p $(TOP_ECO1)/leaf
-	leaf=$$(awk '/^clock leaf/ {print $$3}' $(TOP_ECO1)/reports/eco1_connections.rpt); \
+	leaf=$$(awk '/^clock leaf/ {sub(",", "", $$3); print $$3}' $(TOP_ECO1)/reports/eco1_connections.rpt); \
 	for release in 1v0:$(TOP) 1v1:$(TOP_ECO1); do \
 		for mode in func shift capture; do \
 			ESE_LEAF_ODB=$${release#*:}/6_final.odb ESE_LEAF_SPEF=$${release#*:}/6_final.spef ESE_LEAF_NET=$$leaf \
