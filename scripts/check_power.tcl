@@ -133,10 +133,17 @@ if {$full_mw <= 0} {
 }
 set ratio_pct [expr {100.0 * $idle_mw / $full_mw}]
 
-# The level's share of the IR limit
-set limits signoff/$level.limits.toml
-if {![file isfile $limits]} {
-  fail "$limits is missing"
+# The level's share of the IR limit, from the limits file that its
+# configuration includes
+set config signoff/$level.toml
+if {![file isfile $config]} {
+  fail "$config is missing"
+}
+set handle [open $config]
+set found [regexp -line {^include\s*=\s*"([^"]+)"} [read $handle] -> limits]
+close $handle
+if {!$found || ![file isfile $limits]} {
+  fail "$config includes no limits file"
 }
 set handle [open $limits]
 set section ""
