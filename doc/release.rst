@@ -108,3 +108,18 @@ Icarus Verilog, KLayout, Python 3 with pytest, and tclsh with tcllib.
    the figures above.
 
 ``.ci/run`` runs the checks that CI runs on every landing (``make ci``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``LIMIT`` in ``STATUS[3]`` and the revision field in
+``ID[7:4]`` to the top as a functional ECO on its routed 1.0 database
+(*Specification*, section Change 1). It is not declared yet. Its sources,
+flow and sign-off configuration are in the repository, and a
+working-tree build gave SIGNOFF PASS for the 1.1 top with every project
+check passing (run record *ese_top ECO 1* in ``runs/``), but the
+clean-checkout ``make signoff`` that must build the tile, the 1.0 top
+and the 1.1 top and give the release's figures has not been run, nor
+``signoff run --release`` on ``signoff/ese_top_eco1.toml``. Release 1.0
+stays as declared above, with the design files of commit ca8e681, and
+``make`` still builds it.

@@ -83,3 +83,118 @@ buffers and 2 resizes by the repair (``cells_added`` 72,
 ``nets_rerouted`` 203, no cell moved or removed), func setup +6.3 ps at
 SS, hold +7.1 ps at FF, and slack, gatesim, crossings, electrical and
 placement passed before the run was stopped.
+
+Second run
+----------
+
+With the read terms fixed, ``make eco1-final THREADS=8`` rebuilt the
+patched synthesis, the plan and every ECO stage from the routed 1.0 top.
+The planner gave the same 66 cells, with an ``AND3x1`` in place of the
+``AND4x1`` that had taken ``in_registers``. The patch and route stage
+took 25 minutes and the repair's route 22 minutes, each a whole
+detailed-route pass over the top, though only the ECO's nets had lost
+their wires. The router ended with no violation both times.
+
+The repair, on the extracted patch, found two slew misses on the long
+nets from the result-word detectors to the reduction (``eco1_u35/A`` at
+325.8 ps and ``eco1_u36/C`` at 322.5 ps, limit 320 ps), fixed with six
+``BUFx2`` buffers, and a setup miss of -64.9 ps at the flag's ``D`` at
+SS, fixed by upsizing ``eco1_u32`` to ``OR4x2`` and moving ``eco1_u36``
+to LVT. It found no hold miss, in functional or in test mode. Every start
+cell was held by ``set_dont_touch`` and the stage stops if one changes.
+Both extractions, after the patch route and in the final stage, covered
+the whole top.
+
+=========================================  ===================  ===================
+figure                                     1.0                  1.1
+=========================================  ===================  ===================
+cells (fill and taps aside)                18,621               18,693
+func setup WNS, SS (final stage)           +6.3 ps              +6.3 ps
+func hold WNS, FF (final stage)            +7.2 ps              +7.1 ps
+hold buffers                               5.80% of cell area   5.79%
+SLVT share                                 0%                   0%
+chains                                     1,138 to 1,139       1,138 to 1,140 (chain 19)
+=========================================  ===================  ===================
+
+Sign-off of the second run: ``signoff run signoff/ese_top_eco1.toml
+--record`` gave SIGNOFF PASS, 30 checks passed (antenna, rebuilt, faults
+and record not applicable), equiv and rtl included. It ran beside the
+1.1 top's own checks and power runs and a CI run in a clone, and wrote
+the 1.1 rows of ``signoff.csv``.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 240 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS ese_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=====================  ==================  =====
+frozen figure          1.1                 bound
+=====================  ==================  =====
+``cells_added``        72 (66 and 6)       82
+``cells_removed``      0
+``cells_resized``      0
+``cells_moved``        0                   0
+``nets_rerouted``      198                 239
+=====================  ==================  =====
+
+The stages routed 165 nets (the difference's 66, the 93 that took or
+lost a pin, and the repair's 6), so the router rerouted 33 nets beside
+them of its own accord.
+
+=========================================  ===================  ===================
+sign-off figure                            1.0 (same session)   1.1
+=========================================  ===================  ===================
+worst setup, every mode and corner         +6.3 ps              +6.3 ps
+worst hold, every mode and corner          +3.8 ps              +4.1 ps
+IR, full load, VDD / VSS                   0.82% / 0.57%        0.82% / 0.57%
+IR, shift, VDD / VSS                       0.68% / 0.43%        0.68% / 0.43%
+power of the sustained search              77.261 mW            77.264 mW
+idle, share of the chip's full load        9.43%                9.43%
+wire length                                366,370 um           369,940 um
+=========================================  ===================  ===================
+
+Flat timing of both netlists passed in every mode at SS and FF. Its one
+new figure is the worst setup in ``shift`` and ``capture`` at SS, +11.8 ps
+against +90.1 ps in 1.0, on the path from tile 3's unload register
+(group 3's pulse) to the flag, which the top's pulse captures 1 ns
+later. In ``func`` the flag's worst setup is +6.3 ps at SS, as before.
+
+Clock arrival at the other sinks of the flag's leaf
+(``clknet_leaf_84_top_clk``), ``make eco1-record``:
+
+=======  ======  ====================  ================
+mode     corner  1.0                   shift in 1.1
+=======  ======  ====================  ================
+func     SS      543.7 to 544.2        +1.00 to +1.26
+func     FF      327.8 to 328.4        +0.45 to +0.74
+shift    SS      4,543.7 to 4,544.2    +1.00 to +1.26
+shift    FF      4,439.1 to 4,439.7    +0.43 to +0.73
+capture  SS      4,543.7 to 4,544.2    +1.00 to +1.26
+capture  FF      4,439.1 to 4,439.7    +0.43 to +0.73
+=======  ======  ====================  ================
+
+Arrivals are in ps from the ``clk`` port. In the test modes they include
+the 4 ns at which the top's pulse follows group 0's.
+
+The project's own checks on the 1.1 top passed: routed floorplan, SLVT
+share (0%) and hold buffers (5.79%), chains (32, 1,138 to 1,140 flops,
+0.18% apart, chain 19 with the flag), the shift simulation through every
+chain with the staggered pulses, power (idle 9.43% of the chip's full
+load, shift IR 0.68% against 1.9%), flat timing, and the ``scan_en``
+tree (3,150 ps latest at SS flat, a lead of 2,930 ps). The hand-off
+views were written to ``build/handoff/ese_top_eco1``, and the clock
+latency at SS is 539.1 ps to the top's registers (538.8 ps in 1.0).
+
+``ese_top_eco1.png`` shows the 1.1 top with the ECO's cells in green,
+and ``ese_top_eco1_west.png`` the west end of the spine, where the flag,
+the ``START`` terms and the read terms sit beside the registers that
+they read. The result-word detectors lie along the spine beside the
+result wrappers' inputs.
+
+Not run: the clean-checkout ``make signoff`` of the closing commit,
+which must give release 1.1's figures, and ``signoff run --release`` on
+the 1.1 configuration. The working-tree runs above read the patch plan
+of the working tree's synthesis and took their placement and routing at
+4 and 8 threads.

@@ -7,7 +7,7 @@ the stage says otherwise. ``SLOTS`` is 2 before commit 8e06a8e and 1
 from it on. Records: *ese_tile through global placement*, *ese_top through
 global placement*, *ese_top second pass: pin edge, fabric clock and ECO*,
 *ese_top closure: chain heads, bump feeds and flat case analysis*,
-*ese_top chain order*, *Testbench and mutants*, *ese_tile clock tree and global route, one slot a
+*ese_top chain order*, *ese_top ECO 1*, *Testbench and mutants*, *ese_tile clock tree and global route, one slot a
 pin*, and the tile's chain, tree, route and sign-off records beside this
 file (the routed row is the one-slot tile of those records).
 
@@ -37,6 +37,8 @@ top    c3b0ed7   global route            +27.6 ps   0      +5.1 ps    0         
 top    c3b0ed7   ECO, final, GDS         +6.3 ps    0      +7.2 ps    0         0      hold buffers 5.80%
 tile   ca8e681   clean make signoff      +22.4 ps   0      +2.2 ps    0         0      58.6% of 6,163 um2
 top    ca8e681   clean make signoff      +6.3 ps    0      +3.8 ps    0         0      hold buffers 5.80%
+top    7e6c753   ECO 1, final, GDS       +6.3 ps    0      +7.1 ps    0         0      failed equiv, 18,693 cells
+top    44156bb   ECO 1, final, GDS       +6.3 ps    0      +7.1 ps    0         0      18,693 cells
 =====  ========  ======================  =========  =====  =========  ========  =====  ========================
 
 The first top row uses the two-slot tile views and the second the
@@ -59,6 +61,13 @@ analysis*, and the chain order before and after in *ese_top chain order*. The 43
 with the first ECO; its DRC count is sign-off's, and the flow's figures
 there are on extracted parasitics. The ca8e681 rows give sign-off's
 worst setup and hold over every mode and corner.
+
+The 7e6c753 and 44156bb rows are the 1.1 top, ECO 1 on this session's
+rebuild of the 1.0 top (working tree, ``THREADS=4`` and ``8``), with the
+flow's final-stage figures, in *ese_top ECO 1*. The first failed equiv
+and rtl on two read bits. The same session's ``signoff run --record`` of
+the rebuilt 1.0 top passed (29 checks) and wrote the top's rows of
+``signoff.csv`` again, with the values that they already held.
 
 Layout pictures: ``ese_tile_final.png`` and ``ese_top_final.png`` are the
 final stage's ``reports/final.png`` of each level, reduced with

@@ -46,3 +46,27 @@ ese_top,setup_slack_ns,0.006289
 ese_top,synth_cells,10642
 ese_top,timed_endpoints,30385
 ese_top,wire_length_um,366369
+ese_top_eco1,bench_bisect_repeats,11
+ese_top_eco1,bench_compare_accept_pct,100
+ese_top_eco1,bench_idle_end_ns,1955.5
+ese_top_eco1,bench_idle_start_ns,260.5
+ese_top_eco1,bench_repeat_end_to_strobe_cycles,7
+ese_top_eco1,bench_search_end_ns,14526.5
+ese_top_eco1,bench_search_start_ns,13050.7
+ese_top_eco1,bench_shift_end_ns,2090
+ese_top_eco1,bench_shift_start_ns,76.8
+ese_top_eco1,bench_swap_cycles,19
+ese_top_eco1,bench_tag_to_strobe_cycles,3
+ese_top_eco1,cell_area_um2,2259.55
+ese_top_eco1,core_area_um2,100220
+ese_top_eco1,die_area_um2,100820
+ese_top_eco1,excepted_endpoints,1606
+ese_top_eco1,exceptions,15
+ese_top_eco1,hold_slack_ns,0.004096
+ese_top_eco1,max_delays_ns,1
+ese_top_eco1,period_ns,1
+ese_top_eco1,power_mw,77.2635
+ese_top_eco1,setup_slack_ns,0.006317
+ese_top_eco1,synth_cells,10671
+ese_top_eco1,timed_endpoints,30391
+ese_top_eco1,wire_length_um,369940

@@ -40,7 +40,9 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] 1
   }
 }
-set_dont_touch [get_cells [dict keys $start_cells]]
+# By pattern, since the timer finds no instance by a listed name with escaped brackets
+set_dont_touch [get_cells -filter "name !~ eco1_*" *]
+unset_dont_touch [get_cells -filter "name =~ [lindex [split $flag_name \$] 0]*" *]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
@@ -65,6 +67,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco1 repair: [llength $changed] cells added or resized"
+foreach inst $changed {
+  if {[dict exists $start_cells [$inst getName]]} {
+    error "the repair resized start cell [$inst getName]"
+  }
+}
 
 if {[llength $changed]} {
   # The patch took the fill out, so only they are legalized

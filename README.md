@@ -1,7 +1,9 @@
 # Sublette-ESE
 
-Release 1.0: this commit, whose design files are those of commit ca8e681
-(see `doc/release.rst`).
+Release 1.0: design files of commit ca8e681 (see `doc/release.rst`).
+Release 1.1, the repeat-limit flag added to the routed top as an ECO, is
+built and checked in this working tree but not declared yet (see Release
+1.1 below).
 
 Sublette-ESE is the concurrent output-edge search engine of a 256-pin
 tester timing ASIC. While the tester loops a pattern, every pin searches
@@ -65,6 +67,51 @@ scales the sum by 1.25, since the drop is linear in the load. The top's
 sustained search draws 77.3 mW in sign-off's power run, 69.2 mW of it in
 the eight tiles (6.54 mW each, from the tile's own run) and the six SRAMs.
 
+## Release 1.1 (not declared yet)
+
+Release 1.1 adds `STATUS[3]` (`LIMIT`), set when `REPEAT_LIMIT` stops a
+slot of the search, and the revision field `ID[7:4]`, which reads 1
+(*Interface*, section Registers). It is a functional ECO on the routed
+1.0 top, and the tiles are not touched. The RTL, testbench and model
+changes are patches in `eco/`, which `make` applies to a copy of the
+sources in `build/eco1`. `eco/plan_patch.py` works out the logic
+difference against the routed 1.0 netlist (66 cells, keeping every 1.0
+net that the patched synthesis needs), and the stages in
+`flow/ese_top_eco1/` place it in free sites, route, extract, repair, fill
+and extract again. `signoff/ese_top_eco1.toml` signs the 1.1 top off with
+the same limits, a frozen table against the 1.0 top and the ECO's own
+bounds (*Specification*, section Change 1). `make signoff` builds and
+checks the tile, the 1.0 top and the 1.1 top, and `make handoff` writes
+the 1.1 views beside the 1.0 ones.
+
+What is still open: the clean-checkout `make signoff` that must give the
+release's figures, and `signoff run --release` on the 1.1 configuration.
+Until then the figures of 1.1 come from this session's working-tree
+build, described in `runs/ese_top_eco1.rst`.
+
+Figures of the 1.1 top from this session's working-tree build (the
+rebuilt 1.0 top of the same session beside it), in `runs/ese_top_eco1.rst`:
+
+| figure | 1.0 | 1.1 | run |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, 29 checks (`--record`) | SIGNOFF PASS, 30 checks (`--record`), frozen and goals included | sign-off |
+| worst setup, every mode and corner | +6.3 ps | +6.3 ps | sign-off slack |
+| worst hold, every mode and corner | +3.8 ps | +4.1 ps | sign-off slack |
+| flat timing, shift and capture setup at SS | +90.1 ps | +11.8 ps (tile 3's unload register to the flag) | `make eco1-flat-timing` |
+| cells (fill and taps aside) | 18,621 | 18,693 (66 of the patch, 6 repair buffers) | final stage |
+| frozen: cells moved, added, nets rerouted | | 0 (bound 0), 72 (bound 82), 198 (bound 239) | sign-off frozen and goals |
+| static IR, full load / shift, VDD | 0.82% / 0.68% | 0.82% / 0.68% | sign-off ir, `eco1-power` |
+| idle power, share of the chip's full load | 9.43% | 9.43% | `eco1-power` |
+| chains | 1,138 to 1,139 | 1,138 to 1,140 (0.18% apart) | `eco1-chain-check` |
+| shift simulation, flat timing, `scan_en`, floorplan, targets | pass | pass | `eco1-*` checks |
+| mutants, coverage | 29 of 30, 18 of 20; 100% | 29 of 30, 18 of 20; 100% (on the patched copy) | sign-off |
+| clock arrival at the flag leaf's other five sinks | | +1.0 to +1.3 ps at SS, +0.4 to +0.7 ps at FF | `make eco1-record` |
+
+The first ECO run failed equiv and rtl on read bits 3 and 4, because its
+read term took the register region into account while the register read
+word decodes the offset alone. The planner was fixed and the ECO rebuilt;
+the run record gives both runs.
+
 ## Closed and open
 
 Closed in this release: the chain heads (functional setup from
@@ -81,12 +128,14 @@ Known weaknesses, none of them a failing check:
   five tile reasons rest on reading the RTL (`runs/bench.rst`).
 - The tile's insertion delay is 219 ps at SS against the planned 150 ps,
   so the top's registers sit about 540 ps from `clk` at SS.
-- The `scan_en` tree is held constant in every mode and is not timed.
+- The `scan_en` tree is held constant in every mode's SDC. It is timed
+  by `make scan-enable` instead: 3.14 ns at SS against the planned 2 ns,
+  which the scan protocol's 10 ns still cover with 7.08 ns of margin.
 - SRAM timing, power and IR rest on a typical-only model and the 2.5 mW
   estimate.
 - The tile's global-route stage reads its SDC before any parasitics
   exist, and the top's placement record dates from before the flow read
-  the mended clock-gate view.
+  the mended clock-gate view (marked so in the record).
 
 The integration notes list these with the chip-level notes.
 
@@ -99,16 +148,20 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, a structural check of the AHB request
 registers, the four-state check of the control outputs after reset,
 `signoff run signoff/ese_top.toml --only lock,design,bench,mutants,coverage`,
+the bench and coverage of the patched 1.1 copy
+(`signoff/ese_top_eco1.toml`, whose mutants run in its sign-off),
 the tile flow through global placement with its floorplan check and
 `signoff run --early`, and the top flow through its power grid with its
-floorplan check and `signoff run --early`. It passed in 18 minutes on 4
-threads in a clean clone of commit bf33f5a with an empty `HOME`.
+floorplan check and `signoff run --early`. With the 1.1 mutants it took
+44 minutes on 4 threads in a clean clone of commit 3c2eb85 with an empty
+`HOME`, on a machine busy with sign-off runs, and passed. CI now leaves
+the 1.1 mutants to the 1.1 sign-off. Its time without them was not yet measured when this was written.
 
     make signoff THREADS=8
 
-rebuilds both levels from the checkout to GDS, ECO included, and runs the
-whole `signoff run` of each level, the project's own checks and the
-hand-off views (`make handoff`, into `build/handoff/`). It takes hours
+rebuilds both levels from the checkout to GDS, ECOs included, and runs
+the whole `signoff run` of the tile, the 1.0 top and the 1.1 top, the
+project's own checks and the hand-off views (`make handoff`, into `build/handoff/`). It takes hours
 and runs outside CI. `THREADS` is pinned per run, since detailed routing
 repeats exactly only at a fixed thread count. Every stage writes a
 database under `build/` and reruns only when the content of its inputs
@@ -125,6 +178,11 @@ changes. Its parts can be run alone:
 | `flat-timing` | both levels' netlists and SPEFs in one OpenSTA session, every mode at both corners |
 | `ci-fourstate` | the four-state check in Icarus |
 | `tile-views`, `handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode and the clock latency |
+| `scan-enable` | the `scan_en` tree from its port to every SE pin, tile, top and flat, at SS and FF |
+| `eco1-sources`, `eco1-synth`, `eco1-plan` | the patched copy of the sources, its synthesis and the ECO's plan |
+| `eco1-route`, `eco1-final`, `eco1-gds` | the 1.1 top: patch and route, then extraction, repair, fill and the final stage |
+| `eco1-signoff` and `eco1-check-routed`, `eco1-targets`, `eco1-chain-check`, `eco1-shift`, `eco1-power`, `eco1-flat-timing`, `eco1-scan-enable`, `eco1-handoff` | sign-off and the project's own checks of the 1.1 top |
+| `eco1-record` | the clock arrival at the sinks of the flag's leaf in 1.0 and 1.1, and the picture with the ECO marked |
 
 Tools, as installed on the build machine: `signoff` 1.6d (the project's
 sign-off command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
