@@ -577,8 +577,8 @@ check holds its pins, pin order, outline and the place of every 1.0 cell
 unchanged, so the LEF, the bump map and the power grid are those of 1.0.
 What does change:
 
-* The flag's scan flop joins the chain that runs through
-  ``u_settings_0.rdata[63]``, which is one flop longer. Test patterns
+* The flag's scan flop joins chain 19 after ``u_settings_0.rdata[63]``,
+  which makes that chain one flop longer (1,140). Test patterns
   must be generated from the 1.1 netlist, since every bit after the flag
   on that chain moves by one place and changes its polarity.
 * The flag sits on the clock leaf ``clknet_leaf_84_top_clk``. The run

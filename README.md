@@ -121,6 +121,14 @@ points), the flat session's case analysis, which it now checks, and the
 tile's own typical timing view. The run record is
 `runs/ese_top_closure.rst`.
 
+Closed since release 1.0, on the same design files: the `scan_en` tree
+is measured (`make scan-enable`), the reference model's swap timing
+follows the design's `SLOTS`, and the top's rows of `runs/signoff.csv`
+come from a `--record` run that passed. Open: the clean-checkout
+`make signoff` of the tile, the 1.0 top and the 1.1 top, and
+`signoff run --release` on the 1.1 configuration, which release 1.1
+waits for.
+
 Known weaknesses, none of them a failing check:
 
 - Eight mutants survive (top 10, 99 and 103, tile 2, 4, 14, 95 and 105).
@@ -133,6 +141,10 @@ Known weaknesses, none of them a failing check:
   which the scan protocol's 10 ns still cover with 7.08 ns of margin.
 - SRAM timing, power and IR rest on a typical-only model and the 2.5 mW
   estimate.
+- In 1.1 the testbench checks `LIMIT` exactly only in the runs that write
+  every pin's settings, and the ECO's planner matches nets by values on
+  random vectors, which equivalence then proves. The flat shift and
+  capture setup from tile 3's unload register to the flag is +11.8 ps.
 - The tile's global-route stage reads its SDC before any parasitics
   exist, and the top's placement record dates from before the flow read
   the mended clock-gate view (marked so in the record).
