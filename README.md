@@ -167,7 +167,9 @@ the tile flow through global placement with its floorplan check and
 floorplan check and `signoff run --early`. With the 1.1 mutants it took
 44 minutes on 4 threads in a clean clone of commit 3c2eb85 with an empty
 `HOME`, on a machine busy with sign-off runs, and passed. CI now leaves
-the 1.1 mutants to the 1.1 sign-off. Its time without them was not yet measured when this was written.
+the 1.1 mutants to the 1.1 sign-off, and without them it passed in 27
+minutes on 4 threads in a clean clone of commit b402e53 with an empty
+`HOME`, with power runs of the 1.1 top beside it for part of the time.
 
     make signoff THREADS=8
 
