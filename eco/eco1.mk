@@ -59,6 +59,9 @@ $(TOP_ECO1)/generic.json: $(TOP_ECO1)/stamps/generic.sha
 	ECO1_RTL="$(ECO1_TOP_RTL)" ECO1_TILE_LIB=$(TOP_TILE_ABSTRACT)/ese_tile_slow.lib ECO1_GENERIC=$@ \
 		yosys -c eco/generic.tcl > $(TOP_ECO1)/logs/generic.log 2>&1
 
+# The 1.0 final stage writes the netlist beside its database
+$(TOP)/6_final.v: $(TOP)/6_final.odb ;
+
 $(TOP_ECO1)/stamps/plan.sha: eco/plan_patch.py $(TOP_ECO1)/generic.json $(TOP_ECO1)/1_synth.v $(TOP)/6_final.v FORCE
 	$(stamp)
 

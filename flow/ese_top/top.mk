@@ -215,12 +215,15 @@ handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(
 
 # Every level from a clean checkout, release 1.1's ECO included, the sign-off
 # runs and the project's own checks. Each check runs even when an earlier one
-# fails (make -k), and the run fails if any of them does.
+# fails (make -k), and the run fails if any of them does. The three sign-off
+# runs come first, so that the ECO stages start as soon as the 1.0 top is
+# routed rather than after the 1.0 checks.
 .PHONY: signoff
 signoff:
-	$(MAKE) -k tile-signoff tile-targets tile-shift tile-power ci-fourstate \
-		top-signoff top-check-routed top-targets top-chain-check top-shift top-power flat-timing scan-enable handoff \
-		eco1-signoff eco1-check-routed eco1-targets eco1-chain-check eco1-shift eco1-power eco1-flat-timing \
+	$(MAKE) -k tile-signoff top-signoff eco1-signoff \
+		tile-targets tile-shift tile-power ci-fourstate \
+		top-check-routed top-targets top-chain-check top-shift top-power flat-timing scan-enable handoff \
+		eco1-check-routed eco1-targets eco1-chain-check eco1-shift eco1-power eco1-flat-timing \
 		eco1-scan-enable eco1-handoff
 
 # CI takes the top through its power grid only, which is enough for the
