@@ -215,16 +215,19 @@ handoff: $(TILE_VIEWS) $(TILE_HANDOFF_SDC) $(TILE)/6_final.gds $(TOP_HANDOFF) $(
 
 # Every level from a clean checkout, release 1.1's ECO included, the sign-off
 # runs and the project's own checks. Each check runs even when an earlier one
-# fails (make -k), and the run fails if any of them does. The three sign-off
-# runs come first, so that the ECO stages start as soon as the 1.0 top is
-# routed rather than after the 1.0 checks.
+# fails (make -k), and the run fails if any of them does. The ECO stages get a
+# make of their own beside the tile's and the 1.0 top's sign-off: in one long
+# goal list, make -j hands each free job slot to the next long check after a
+# single step of the ECO chain, so the chain would wait for every 1.0 check.
 .PHONY: signoff
 signoff:
-	$(MAKE) -k tile-signoff top-signoff eco1-signoff \
-		tile-targets tile-shift tile-power ci-fourstate \
+	status=0; \
+	$(MAKE) -k eco1-gds tile-signoff top-signoff || status=1; \
+	$(MAKE) -k eco1-signoff tile-targets tile-shift tile-power ci-fourstate \
 		top-check-routed top-targets top-chain-check top-shift top-power flat-timing scan-enable handoff \
 		eco1-check-routed eco1-targets eco1-chain-check eco1-shift eco1-power eco1-flat-timing \
-		eco1-scan-enable eco1-handoff
+		eco1-scan-enable eco1-handoff || status=1; \
+	exit $$status
 
 # CI takes the top through its power grid only, which is enough for the
 # floorplan check and for early sign-off of the constraints and taps. It
