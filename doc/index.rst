@@ -18,6 +18,6 @@ document               contents
                        views, and the open items
 *Design review*        the faults found in review, their fixes and the runs that cover
                        them
-*Release 1.0*          what release 1.0 holds, the run that gives its figures, what is
-                       closed and open, and how to rebuild it
+*Releases*             what releases 1.0 and 1.1 hold, the runs that give their figures,
+                       what is closed and open, and how to rebuild them
 =====================  ==================================================================

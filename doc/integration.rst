@@ -586,6 +586,10 @@ What does change:
   other five sinks. Port budgets and the clock latency are those of 1.0.
 * The read path of ``ahb_hrdata[3]`` and ``[4]`` gains one ``OR2`` ahead
   of its response register in the core domain.
+* In shift and capture the worst setup is now the path from tile 3's
+  unload register, on group 3's pulse, to the flag, on the top's pulse
+  1 ns later. It has +21.6 ps at SS in sign-off and +11.8 ps in the flat
+  session, where 1.0's worst was +90.1 ps.
 
 ``make handoff`` writes the 1.1 top's views into
 ``build/handoff/ese_top_eco1`` beside those of 1.0, with the same files
@@ -597,10 +601,14 @@ power and IR reports.
 Open items and known weaknesses
 -------------------------------
 
-The release figures come from one clean-checkout ``make signoff`` run of
-commit ca8e681, which gave SIGNOFF PASS for the tile (27 checks) and for
-the top (29 checks), and in which every one of the project's own checks
-passed. No check is open, and ``signoff/pending`` was removed.
+Release 1.0's figures come from one clean-checkout ``make signoff`` run
+of commit ca8e681, which gave SIGNOFF PASS for the tile (27 checks) and
+for the top (29 checks), and in which every one of the project's own
+checks passed. Release 1.1's come from the clean-checkout run that ended
+on commit 94728cd, which gave SIGNOFF PASS for the tile, the 1.0 top
+(29 checks) and the 1.1 top (30 checks), with every project check
+passing on both tops, and ``signoff run --release`` passed on the 1.1
+top. No check is open, and there is no ``signoff/pending``.
 
 Closed for this release:
 

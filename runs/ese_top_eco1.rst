@@ -5,10 +5,10 @@ Release 1.1 adds ``STATUS[3]`` (``LIMIT``) and the revision field
 ``ID[7:4]`` to the routed 1.0 top as a functional ECO. This is an
 all-layer ECO, because the release carries no spare cells: the new cells
 take free sites, and their wires use every routing layer of the top. The
-runs below are this session's working-tree builds on the 1.0 top of the
-same session, which is the release 1.0 design rebuilt from its own files
-(``make -j2 signoff THREADS=7``, 3 h 19 min, SIGNOFF PASS at both
-levels). The stage scripts are ``flow/ese_top_eco1``, the planner
+first two runs below are working-tree builds on a 1.0 top rebuilt from
+the release 1.0 files (``make -j2 signoff THREADS=7``, 3 h 19 min,
+SIGNOFF PASS at both levels). The clean-checkout run at the end gives
+release 1.1's figures. The stage scripts are ``flow/ese_top_eco1``, the planner
 ``eco/plan_patch.py``, and the bounds are derived in *Specification*,
 section Change 1.
 
@@ -193,8 +193,151 @@ the ``START`` terms and the read terms sit beside the registers that
 they read. The result-word detectors lie along the spine beside the
 result wrappers' inputs.
 
-Not run: the clean-checkout ``make signoff`` of the closing commit,
-which must give release 1.1's figures, and ``signoff run --release`` on
-the 1.1 configuration. The working-tree runs above read the patch plan
-of the working tree's synthesis and took their placement and routing at
-4 and 8 threads.
+The working-tree runs read the patch plan of the working tree's
+synthesis and took their placement and routing at 4 and 8 threads.
+
+Clean-checkout run
+------------------
+
+Release 1.1's figures come from ``make -j2 signoff THREADS=7`` in a
+fresh clone whose build folder started empty. It took three invocations
+of that target in the same clone and build folder.
+
+The first, on commit 162aaa7, rebuilt the tile and the 1.0 top from the
+RTL to GDS in 2 h 12 min and signed the tile off (SIGNOFF PASS, 27
+checks). It could not start the ECO::
+
+   make[1]: *** No rule to make target 'build/ese_top/6_final.v', needed by 'build/ese_top_eco1/stamps/plan.sha'.
+
+The planner reads the 1.0 netlist, which the 1.0 final stage writes
+beside its database, but only the database had a rule. In the working
+tree the netlist always existed, so this never showed. Under ``make -k``
+every 1.1 target was skipped while the 1.0 targets went on, and the run
+was stopped during the 1.0 top's checks. Commit b42f3ae gives the
+netlist a rule, and a dry run of ``make signoff`` in an empty build
+folder then found a rule for every file (the same dry run at 162aaa7
+stops at this line).
+
+The second invocation, on b42f3ae, showed that ``make -j2`` starves the
+ECO chain when all the goals share one list. Make starts one step of the
+chain (most are content stamps that take a second), goes on down the
+list and hands the other job slot to the next long check. Each of the
+chain's steps then waits for a 1.0 check to end. After 40 minutes the
+chain had not reached the planner, and the run was stopped. Commit
+94728cd runs ``eco1-gds``, ``tile-signoff`` and ``top-signoff`` in a
+first make and every other check in a second. It differs from 162aaa7
+in these two make rules only.
+
+The third invocation, on 94728cd, is the release run. The content
+stamps of the tile, the 1.0 top and the 1.1 synthesis were unchanged, so
+it ran none of their stages again, and its log has no stage script of
+either level before the ECO. It signed off the tile and the 1.0 top
+again, and ran the ECO from the planner on while the 1.0 top's sign-off
+ran.
+
+The planner gave the same 66 cells and the same rewiring as in the
+working tree. The patch route took 30.6 min (peak 23.8 GB), the repair
+found the same two slew misses and the -64.9 ps setup miss at the flag,
+and fixed them with the same six ``BUFx2``, one upsize and one LVT swap.
+Its route took 25.8 min. Both routes ended with no violation.
+
+=========================================  ===================  ===================
+figure                                     working tree         release run
+=========================================  ===================  ===================
+cells (fill and taps aside)                18,693               18,693
+final stage, func setup WNS at SS          +6.3 ps              +6.3 ps
+final stage, func hold WNS at FF           +7.1 ps              +7.1 ps
+hold buffers                               5.79% of cell area   5.79%
+wire length in sign-off                    369,940 um           369,940 um
+=========================================  ===================  ===================
+
+The make's sign-off of the 1.1 top
+(``build/ese_top_eco1/signoff_full``, some of its lines)::
+
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  frozen       6 of 6 items passed, 234 s
+   PASS  rtl          6 of 6 items passed, 248 s
+   PASS  slack        54 of 54 items passed, 716 s
+   PASS  lvs          7 of 7 items passed, 781 s
+   PASS  ir           2 of 2 items passed, 1327 s
+   PASS  routing      6 of 6 items passed, 1967 s
+   PASS  mutants      2 of 2 items passed, 2906 s
+   PASS  drc          3 of 3 items passed, 3174 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS ese_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+It ran beside the 1.0 top's power runs, the 1.1 top's own checks and,
+for most of its time, the release run below. ``lock`` was not
+applicable in the clean clone, which has no locked limits beside it, and
+``signoff lock`` in the working checkout passed. The tile's sign-off in
+the same invocation gave SIGNOFF PASS, 27 checks, and the 1.0 top's
+SIGNOFF PASS, 29 checks, with the figures of release 1.0.
+
+Every figure of the 1.1 sign-off equals the working tree's:
+
+=========================================  ===================  ===================
+sign-off figure                            1.0                  1.1
+=========================================  ===================  ===================
+worst setup, func, SS                      +6.3 ps              +6.3 ps
+worst setup, shift and capture, SS         +90.1 ps             +21.6 ps
+worst hold, every mode and corner          +3.8 ps              +4.1 ps
+registers at ports, worst offset           34.2 ps              34.2 ps
+IR, full load, VDD                         0.82%                0.82%
+power of the sustained search              77.261 mW            77.264 mW
+wire length                                366,369 um           369,940 um
+cells moved, added, nets rerouted                               0, 72, 198
+=========================================  ===================  ===================
+
+The shift and capture setup of 1.1 at SS is the path from tile 3's
+unload register (``clk_shift_g3``) to the flag, which the top's pulse
+captures 1 ns later. The earlier runs of this record gave the flat
+session's +11.8 ps for this path and left out sign-off's +21.6 ps,
+which is the same in the working tree's sign-off.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/ese_top_eco1.toml --release`` ran on the same
+build, with its own output folder, from the moment the 1.1 GDS was
+written::
+
+   PASS  frozen       6 of 6 items passed, 214 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  routing      6 of 6 items passed, 1815 s
+   PASS  mutants      2 of 2 items passed, 2790 s
+   PASS  drc          3 of 3 items passed, 3062 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS ese_top_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its record check found every figure within 2% of the 1.1 rows of
+``signoff.csv``, which the working tree's ``--record`` run wrote, so the
+rows were left as they are.
+
+Own checks
+~~~~~~~~~~
+
+Every project check of the run passed, on both tops, and the make ended
+without an error after 3 h 19 min (the third invocation alone):
+
+===========================  ==========================================  ==========================================
+check                        1.0 top                                     1.1 top
+===========================  ==========================================  ==========================================
+routed floorplan, targets    pass, channels 5.94 um, SLVT 0%             pass, channels 5.94 um, SLVT 0%,
+                                                                         hold buffers 5.79%
+chains                       1,138 to 1,139, 0.09% apart                 1,138 to 1,140, 0.18% apart (chain 19)
+shift simulation             pass, 71,952 bits compared                  pass, 71,950 bits compared
+power                        idle 9.43%, shift IR 0.68%                  idle 9.43%, shift IR 0.68%
+flat timing                  pass, shift and capture setup +90.1 ps      pass, shift and capture setup +11.8 ps
+``scan_en``, flat at SS      3,144 ps latest, lead 2,924 ps              3,150 ps latest, lead 2,930 ps
+hand-off views               ``build/handoff/ese_top``                   ``build/handoff/ese_top_eco1``, clock
+                                                                         latency 539.1 ps at SS
+===========================  ==========================================  ==========================================
+
+The tile's checks (targets, shift simulation, power and the four-state
+check) passed as well. The flag leaf's arrival shifts were not measured
+again in this run, since ``make eco1-record`` is not part of
+``make signoff``. The figures given above are those of the working tree,
+whose 1.1 top gave the same sign-off figures.

@@ -39,6 +39,9 @@ tile   ca8e681   clean make signoff      +22.4 ps   0      +2.2 ps    0         
 top    ca8e681   clean make signoff      +6.3 ps    0      +3.8 ps    0         0      hold buffers 5.80%
 top    7e6c753   ECO 1, final, GDS       +6.3 ps    0      +7.1 ps    0         0      failed equiv, 18,693 cells
 top    44156bb   ECO 1, final, GDS       +6.3 ps    0      +7.1 ps    0         0      18,693 cells
+tile   94728cd   clean make signoff      +22.4 ps   0      +2.2 ps    0         0      58.6% of 6,163 um2
+top    94728cd   clean make signoff      +6.3 ps    0      +3.8 ps    0         0      hold buffers 5.80%
+top    94728cd   ECO 1, clean signoff    +6.3 ps    0      +4.1 ps    0         0      18,693 cells
 =====  ========  ======================  =========  =====  =========  ========  =====  ========================
 
 The first top row uses the two-slot tile views and the second the
@@ -62,12 +65,18 @@ with the first ECO; its DRC count is sign-off's, and the flow's figures
 there are on extracted parasitics. The ca8e681 rows give sign-off's
 worst setup and hold over every mode and corner.
 
-The 7e6c753 and 44156bb rows are the 1.1 top, ECO 1 on this session's
-rebuild of the 1.0 top (working tree, ``THREADS=4`` and ``8``), with the
-flow's final-stage figures, in *ese_top ECO 1*. The first failed equiv
-and rtl on two read bits. The same session's ``signoff run --record`` of
-the rebuilt 1.0 top passed (29 checks) and wrote the top's rows of
-``signoff.csv`` again, with the values that they already held.
+The 7e6c753 and 44156bb rows are the 1.1 top, ECO 1 on a working-tree
+rebuild of the 1.0 top (``THREADS=4`` and ``8``), with the flow's
+final-stage figures, in *ese_top ECO 1*. The first failed equiv and rtl
+on two read bits. A ``signoff run --record`` of that rebuilt 1.0 top
+passed (29 checks) and wrote the top's rows of ``signoff.csv`` again,
+with the values that they already held.
+
+The 94728cd rows are release 1.1's run (``make -j2 signoff THREADS=7``
+in a clean clone, in three invocations, *ese_top ECO 1*, section
+Clean-checkout run), with sign-off's worst setup and hold over every
+mode and corner. Its tile and 1.0 top give the figures of the ca8e681
+rows.
 
 Layout pictures: ``ese_tile_final.png`` and ``ese_top_final.png`` are the
 final stage's ``reports/final.png`` of each level, reduced with

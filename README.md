@@ -1,9 +1,7 @@
 # Sublette-ESE
 
-Release 1.0: design files of commit ca8e681 (see `doc/release.rst`).
-Release 1.1, the repeat-limit flag added to the routed top as an ECO, is
-built and checked in this working tree but not declared yet (see Release
-1.1 below).
+Release 1.1: design files of commit 94728cd. Release 1.0: design files
+of commit ca8e681. Both are described in `doc/release.rst`.
 
 Sublette-ESE is the concurrent output-edge search engine of a 256-pin
 tester timing ASIC. While the tester loops a pattern, every pin searches
@@ -12,54 +10,61 @@ bisection or by a linear step at each repeat end. It is built in ASAP7 at
 1.0 GHz as eight hardened 32-pin tiles (`ese_tile`, 112.32 x 56.16 um)
 and a top (`ese_top`, 470.88 x 214.11 um) that holds the AHB-Lite slave,
 the repeat sequencer, the batch swap and six 256x128 SRAMs. Each pin has
-one edge slot (`SLOTS` is 1). The documents in `doc/` are the
+one edge slot (`SLOTS` is 1). Release 1.1 adds the repeat-limit flag
+`STATUS[3]` (`LIMIT`) and the revision field `ID[7:4]` to the top, as a
+functional ECO on the routed 1.0 top. The documents in `doc/` are the
 specification, the interface, the integration notes, the design review
-and the release note, and `runs/` keeps the run table and the run
+and the release notes, and `runs/` keeps the run table and the run
 records.
 
 ![ese_top routed: tiles in two rows, SRAMs and shared logic in the spine](runs/ese_top_final.png)
 
-Both levels are signed off. One `make signoff` in a clean clone of
-commit ca8e681 (`make -j2 signoff THREADS=7`, build folder empty) rebuilt
-both levels from the RTL to GDS, ECO included, and gave SIGNOFF PASS for
-`ese_tile` (27 checks) and for `ese_top` (29 checks), and every one of
-the project's own checks passed. `signoff run --release` then passed at
-both levels on that build. No item is pending, so `signoff/pending` was
-removed.
+Both releases are signed off. The release run of 1.1 is
+`make -j2 signoff THREADS=7` in a clean clone with an empty build
+folder, which ended on commit 94728cd (the run record *ese_top ECO 1*
+tells how its three invocations went). It gave SIGNOFF PASS for
+`ese_tile` (27 checks), for the 1.0 top (29 checks) and for the 1.1 top
+(`signoff/ese_top_eco1.toml`, 30 checks), and every one of the project's
+own checks passed on both tops. `signoff run --release` passed on the
+1.1 configuration in the same build. Release 1.0's own release run, of
+commit ca8e681, is described in `doc/release.rst`. No item is pending,
+so there is no `signoff/pending`.
 
 ## Targets
 
-Every figure comes from one `make signoff THREADS=7` (run as `make -j2`)
-in a clean clone of commit ca8e681, unless the run column names another.
-Bench figures come from the sustained workload (`test=workload`). Power
-and IR figures include the six SRAMs at 2.5 mW each, so they are
-estimates.
+Every figure comes from the release run of 1.1 (`make -j2 signoff
+THREADS=7`, commit 94728cd), unless the run column names another. The
+top's column gives release 1.1, and the 1.0 figure follows where it
+differs. The tile and the 1.0 top of this run gave the same figures as
+release 1.0's own run. Bench figures come from the sustained workload
+(`test=workload`). Power and IR figures include the six SRAMs at 2.5 mW
+each, so they are estimates.
 
-| target | limit | `ese_tile` | `ese_top` | run |
+| target | limit | `ese_tile` | `ese_top` 1.1 (1.0 where it differs) | run |
 |---|---|---|---|---|
-| setup, every mode, SS | met | +22.4 ps (func), +423.5 ps (shift, capture) | +6.3 ps (func), +90.1 ps (shift, capture) | sign-off slack |
-| hold, every mode, SS, TT and FF | met | +2.2 ps (FF) | +3.8 ps (shift and capture, FF), +7.4 ps (func, FF) | sign-off slack |
+| setup, every mode, SS | met | +22.4 ps (func), +423.5 ps (shift, capture) | +6.3 ps (func), +21.6 ps (shift, capture: tile 3 to the flag; 1.0 +90.1 ps) | sign-off slack |
+| hold, every mode, SS, TT and FF | met | +2.2 ps (FF) | +4.1 ps (shift and capture, FF; 1.0 +3.8 ps), +7.4 ps (func, FF) | sign-off slack |
 | uncertainty 30 ps (`clk`), 75 ps (`hclk`), 8 ps hold | in every mode | met | met | sign-off sdc |
 | port budgets: 450 ps in, 500 ps out, AHB-Lite 1,000 ps | met | met | met | sign-off slack |
-| registers at ports within 50 ps of the mean | met | 13.2 ps | 34.1 ps (SS, `u_results_0.wdata_q[29]`, head of chain 21) | sign-off clocks |
+| registers at ports within 50 ps of the mean | met | 13.2 ps | 34.1 ps (func, SS, `u_results_0.wdata_q[29]`, head of chain 21) | sign-off clocks |
 | edge tag to strobe code | at most 5 cycles | | 3 | bench |
 | repeat end to every strobe code | at most 8 cycles | | 7 | bench |
 | compare results accepted | one a pin and cycle | | 100% | bench |
 | batch swap | at most 40 cycles | | 19 | bench |
 | full-range bisection | 11 repeats | | 11 | bench |
 | tile utilization, routed | 58% | 58.6% | | `make tile-targets` |
-| top channels | at most 12 um | | 5.94 um | `make top-check-routed` |
+| top channels | at most 12 um | | 5.94 um | `make eco1-check-routed` |
 | die area goals | tile 6,400 um2, top 105,000 um2 | 6,307.9 um2 | 100,820 um2 | sign-off goals |
-| SLVT share | at most 25% | 0% | 0% | `make tile-targets`, `make top-targets` |
-| hold buffers | under 8% of cell area | 3.14% | 5.80% | `make tile-targets`, `make top-targets` |
-| idle power | at most 15% of full load | 0.17% | 9.43% of the chip (top and 8 tiles) | `make tile-power`, `make top-power` |
+| SLVT share | at most 25% | 0% | 0% | `make tile-targets`, `make eco1-targets` |
+| hold buffers | under 8% of cell area | 3.14% | 5.79% (1.0 5.80%) | `make tile-targets`, `make eco1-targets` |
+| idle power | at most 15% of full load | 0.17% | 9.43% of the chip (top and 8 tiles) | `make tile-power`, `make eco1-power` |
 | static IR, full load | tile 0.5%, top 1.9% | VDD 0.33%, VSS 0.36% | VDD 0.82%, VSS 0.57% | sign-off ir |
-| static IR, shift with random data | tile 0.5%, top 1.9% | VDD 0.082%, VSS 0.088% | VDD 0.68%, VSS 0.43% | `make tile-power`, `make top-power` |
+| static IR, shift with random data | tile 0.5%, top 1.9% | VDD 0.082%, VSS 0.088% | VDD 0.68%, VSS 0.43% | `make tile-power`, `make eco1-power` |
 | chip IR at 1.25 times load, tile plus top | 3% a rail | | full load VDD 1.45%, VSS 1.16%; shift VDD 0.95%, VSS 0.64% | the four rows above |
-| scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,139 (0.09%) | `make tile-chains`, `make top-chain-check` |
-| shift simulation, final netlists, staggered pulses | passes | passes | passes (32 chains, 71,952 bits) | `make tile-shift`, `make top-shift` |
-| flat timing, both netlists and SPEFs | met | | met in every mode at SS and FF (func SS setup +6.3 ps, FF hold +2.2 ps) | `make flat-timing` |
-| mutants caught | 85% and 70% | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off mutants |
+| scan chains | at most 32, within 5% | 4 of 1,068 to 1,069 | 32 of 1,138 to 1,140 (0.18%; 1.0 1,138 to 1,139, 0.09%) | `make tile-chains`, `make eco1-chain-check` |
+| shift simulation, final netlists, staggered pulses | passes | passes | passes (32 chains, 71,950 bits compared; 1.0 71,952) | `make tile-shift`, `make eco1-shift` |
+| flat timing, both netlists and SPEFs | met | | met in every mode at SS and FF (shift and capture SS setup +11.8 ps, tile 3 to the flag; 1.0 +90.1 ps) | `make eco1-flat-timing` |
+| mutants caught | 85% and 70% | 27 of 30, 18 of 20 | 29 of 30, 18 of 20 (on the patched copy) | sign-off mutants |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off coverage |
 
 The chip IR row adds each rail's drop in the tile and in the top and
@@ -67,7 +72,7 @@ scales the sum by 1.25, since the drop is linear in the load. The top's
 sustained search draws 77.3 mW in sign-off's power run, 69.2 mW of it in
 the eight tiles (6.54 mW each, from the tile's own run) and the six SRAMs.
 
-## Release 1.1 (not declared yet)
+## Release 1.1
 
 Release 1.1 adds `STATUS[3]` (`LIMIT`), set when `REPEAT_LIMIT` stops a
 slot of the search, and the revision field `ID[7:4]`, which reads 1
@@ -84,50 +89,35 @@ bounds (*Specification*, section Change 1). `make signoff` builds and
 checks the tile, the 1.0 top and the 1.1 top, and `make handoff` writes
 the 1.1 views beside the 1.0 ones.
 
-What is still open: the clean-checkout `make signoff` that must give the
-release's figures, and `signoff run --release` on the 1.1 configuration.
-Until then the figures of 1.1 come from this session's working-tree
-build, described in `runs/ese_top_eco1.rst`.
-
-Figures of the 1.1 top from this session's working-tree build (the
-rebuilt 1.0 top of the same session beside it), in `runs/ese_top_eco1.rst`:
+What the release run gave for the ECO itself, beside the targets above
+(run record `runs/ese_top_eco1.rst`):
 
 | figure | 1.0 | 1.1 | run |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 29 checks (`--record`) | SIGNOFF PASS, 30 checks (`--record`), frozen and goals included | sign-off |
-| worst setup, every mode and corner | +6.3 ps | +6.3 ps | sign-off slack |
-| worst hold, every mode and corner | +3.8 ps | +4.1 ps | sign-off slack |
-| flat timing, shift and capture setup at SS | +90.1 ps | +11.8 ps (tile 3's unload register to the flag) | `make eco1-flat-timing` |
+| sign-off verdict | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks, frozen and goals included; `--release` PASS | sign-off |
 | cells (fill and taps aside) | 18,621 | 18,693 (66 of the patch, 6 repair buffers) | final stage |
-| frozen: cells moved, added, nets rerouted | | 0 (bound 0), 72 (bound 82), 198 (bound 239) | sign-off frozen and goals |
-| static IR, full load / shift, VDD | 0.82% / 0.68% | 0.82% / 0.68% | sign-off ir, `eco1-power` |
-| idle power, share of the chip's full load | 9.43% | 9.43% | `eco1-power` |
-| chains | 1,138 to 1,139 | 1,138 to 1,140 (0.18% apart) | `eco1-chain-check` |
-| shift simulation, flat timing, `scan_en`, floorplan, targets | pass | pass | `eco1-*` checks |
-| mutants, coverage | 29 of 30, 18 of 20; 100% | 29 of 30, 18 of 20; 100% (on the patched copy) | sign-off |
-| clock arrival at the flag leaf's other five sinks | | +1.0 to +1.3 ps at SS, +0.4 to +0.7 ps at FF | `make eco1-record` |
+| frozen: cells moved, added, nets rerouted | | 0 (goal 0), 72 (at most 82), 198 (at most 239) | sign-off frozen and goals |
+| wire length | 366,369 um | 369,940 um | sign-off routing |
+| power of the sustained search | 77.261 mW | 77.264 mW | sign-off power |
+| clock arrival at the flag leaf's other five sinks | | +1.0 to +1.3 ps at SS, +0.4 to +0.7 ps at FF | `make eco1-record` (working tree) |
 
 The first ECO run failed equiv and rtl on read bits 3 and 4, because its
 read term took the register region into account while the register read
-word decodes the offset alone. The planner was fixed and the ECO rebuilt;
-the run record gives both runs.
+word decodes the offset alone. The planner was fixed and the ECO rebuilt.
+The first clean-checkout run found no make rule for the 1.0 netlist that
+the planner reads, and a second showed that one long goal list under
+`make -j2` left the ECO stages waiting behind the 1.0 checks. Both were
+fixed in the make rules, and the run record gives every run.
 
 ## Closed and open
 
-Closed in this release: the chain heads (functional setup from
-`scan_in` into the fabric registers, and the port skew of a chain head),
-equiv and rtl of the top, the bump feeds (both rails now have 144 feed
-points), the flat session's case analysis, which it now checks, and the
-tile's own typical timing view. The run record is
-`runs/ese_top_closure.rst`.
-
-Closed since release 1.0, on the same design files: the `scan_en` tree
-is measured (`make scan-enable`), the reference model's swap timing
-follows the design's `SLOTS`, and the top's rows of `runs/signoff.csv`
-come from a `--record` run that passed. Open: the clean-checkout
-`make signoff` of the tile, the 1.0 top and the 1.1 top, and
-`signoff run --release` on the 1.1 configuration, which release 1.1
-waits for.
+Closed in release 1.1: the repeat-limit flag and the revision field, the
+`scan_en` tree's measurement (`make scan-enable`), the reference model's
+swap timing, which follows the design's `SLOTS`, and the top's rows of
+`runs/signoff.csv`, which come from a `--record` run that passed. Closed
+in release 1.0: the chain heads, equiv and rtl of the top, the bump
+feeds, the flat session's case analysis and the tile's own typical
+timing view (`runs/ese_top_closure.rst`). Nothing is open.
 
 Known weaknesses, none of them a failing check:
 
@@ -143,8 +133,12 @@ Known weaknesses, none of them a failing check:
   estimate.
 - In 1.1 the testbench checks `LIMIT` exactly only in the runs that write
   every pin's settings, and the ECO's planner matches nets by values on
-  random vectors, which equivalence then proves. The flat shift and
-  capture setup from tile 3's unload register to the flag is +11.8 ps.
+  random vectors, which equivalence then proves. The shift and capture
+  setup from tile 3's unload register to the flag is +21.6 ps in
+  sign-off and +11.8 ps flat, against +90.1 ps as the worst of 1.0.
+- In the clean clone the sign-off runs had no locked limits to compare
+  with, so their `lock` check was not applicable there. `signoff lock`
+  in the working checkout passed.
 - The tile's global-route stage reads its SDC before any parasitics
   exist, and the top's placement record dates from before the flow read
   the mended clock-gate view (marked so in the record).
@@ -167,16 +161,18 @@ the tile flow through global placement with its floorplan check and
 floorplan check and `signoff run --early`. With the 1.1 mutants it took
 44 minutes on 4 threads in a clean clone of commit 3c2eb85 with an empty
 `HOME`, on a machine busy with sign-off runs, and passed. CI now leaves
-the 1.1 mutants to the 1.1 sign-off, and without them it passed in 27
-minutes on 4 threads in a clean clone of commit b402e53 with an empty
-`HOME`, with power runs of the 1.1 top beside it for part of the time.
+the 1.1 mutants to the 1.1 sign-off, and without them it passed in 29
+minutes on 4 threads in a clean clone of commit 94728cd with an empty
+`HOME`, beside the release run.
 
-    make signoff THREADS=8
+    make -j2 signoff THREADS=7
 
 rebuilds both levels from the checkout to GDS, ECOs included, and runs
 the whole `signoff run` of the tile, the 1.0 top and the 1.1 top, the
-project's own checks and the hand-off views (`make handoff`, into `build/handoff/`). It takes hours
-and runs outside CI. `THREADS` is pinned per run, since detailed routing
+project's own checks and the hand-off views (`make handoff`, into
+`build/handoff/`). It runs two makes in turn, the first for the ECO
+stages beside the tile's and the 1.0 top's sign-off, the second for the
+1.1 sign-off and every check. It takes hours and runs outside CI. `THREADS` is pinned per run, since detailed routing
 repeats exactly only at a fixed thread count. Every stage writes a
 database under `build/` and reruns only when the content of its inputs
 changes. Its parts can be run alone:
