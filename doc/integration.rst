@@ -71,8 +71,9 @@ clock       frequency                         must run
 ==========  ================================  ====================================================
 ``clk``     1.0 GHz, 50% duty cycle           whenever the block works, during ``rst_n`` and in
                                               test modes
-``hclk``    400 MHz, no phase relation to     during ``ahb_hresetn`` and for AHB-Lite transfers,
-            ``clk``                           held low in test modes
+``hclk``    400 MHz, no phase relation to     during ``ahb_hresetn``, for AHB-Lite transfers and
+            ``clk``                           while ``ahb_irq`` is to follow ``DONE`` and
+                                              ``IRQ_EN``, held low in test modes
 ==========  ================================  ====================================================
 
 All resets inside the block are synchronous, and ``clk`` must run while
@@ -253,6 +254,9 @@ map, because its marker is always the skipped one.
 Markers are ignored while ``pat_batch_valid`` is low (during a swap and
 outside a search), and the pattern may keep looping then. During a swap a
 tag may get the old or the new code of a slot that is being loaded.
+From ``START`` until ``pat_batch_valid`` first rises, and from the end of
+the last batch until the tile clocks stop a few cycles after ``BUSY``
+clears, ``strobe_code`` is undefined.
 Outside a search the tile clocks are stopped. Pin inputs are then not
 sampled, and ``strobe_code`` holds its last value (0 after a core reset).
 The pin electronics should not strobe with those codes.

@@ -204,8 +204,10 @@ Each batch goes through these steps:
    measured.
 #. The batch ends when every slot is done, or when ``REPEAT_LIMIT`` is
    not 0 and that many measured repeat ends have passed.
-   ``pat_batch_valid`` then falls, and no later marker of this batch is
-   measured.
+   ``pat_batch_valid`` then falls in cycle m + 2 after a marker in cycle
+   m that reaches ``REPEAT_LIMIT``, in cycle m + 9 after one that leaves
+   every slot done, and 4 cycles after it rose for a batch with no
+   active slot. No later marker of this batch is measured.
 #. The next swap unloads the batch's results and loads the next one.
    Each slot's result goes to the results entry of the edge that the
    outgoing batch entry names for it. After the last batch a swap only
@@ -214,8 +216,10 @@ Each batch goes through these steps:
 A full-range bisection batch therefore takes one skipped and 11 measured
 repeat ends. While a swap runs, markers are neither measured nor counted
 as skipped, and tags may get the old or the new code of a slot that is
-being loaded. ``LAST_REPEATS`` gives the number of measured repeat ends
-of the last batch that ended.
+being loaded. From ``START`` until ``pat_batch_valid`` first rises, and
+from the end of the last batch until the tile clocks stop a few cycles
+after ``BUSY`` clears, ``strobe_code`` is undefined. ``LAST_REPEATS``
+gives the number of measured repeat ends of the last batch that ended.
 
 A swap has a fixed length, because it walks 16 table rows a slot at one
 row a cycle. Between two batches of a search ``pat_batch_valid`` is low
@@ -256,18 +260,28 @@ offset    name              access  fields
 ========  ================  ======  =======================================================================
 0x000     ``ID``            RO      [31:16] 0x5E5E, [7:4] revision, [3:0] ``SLOTS``
 0x004     ``CTRL``          RW      [0] ``START``, write 1 to start a search, reads 0; [8] ``IRQ_EN``
-0x008     ``STATUS``        RO      [0] ``BUSY``; [1] ``DONE``, write 1 to clear; [2] ``SWAP``; [3] ``LIMIT``; [7:4] active batch; [8] ``pat_batch_valid``
+0x008     ``STATUS``        RO      [0] ``BUSY``; [1] ``DONE``, write 1 to clear; [2] ``SWAP``; [3] ``LIMIT``; [7:4] active batch
+                                    (the batch that the running swap loads, from the swap's start; the last batch after a
+                                    search; 0 after a core reset); [8] ``pat_batch_valid``
 0x00C     ``BATCH_COUNT``   RW      [4:0] number of batches, 1 to 16, reset 1
 0x010     ``REPEAT_LIMIT``  RW      [15:0] measured repeat ends per batch, 0 for no limit, reset 0
 0x014     ``LAST_REPEATS``  RO      [15:0] measured repeat ends of the last batch that ended
 0x018     ``LAST_SWAP``     RO      [7:0] cycles of the last swap
-0x040     ``BATCH_ENTRY``   RW      16 words at 0x040 + 4n; [3:0] edge of slot 0, [7:4] slot 1, [11:8] slot 2
+0x040     ``BATCH_ENTRY``   RW      16 words at 0x040 + 4n; [3:0] edge of slot 0, [7:4] slot 1, [11:8] slot 2;
+                                    fields of slots above ``SLOTS`` - 1 are unused
 ========  ================  ======  =======================================================================
 
-Unused bits read 0 and ignore writes. ``BUSY`` is set by ``START`` and
-cleared when the last unload of the search is written, in the same cycle
-as ``DONE`` is set. ``ahb_irq`` is high while ``DONE`` and ``IRQ_EN``
-are both set.
+Offsets 0x01C to 0x03C are unmapped. Unused bits read 0 and ignore
+writes. Fields without a stated reset value reset to 0. Writes to
+``ID``, ``LAST_REPEATS`` and ``LAST_SWAP`` are ignored with OKAY. Writes
+to the results table end with ERROR.
+
+``BUSY`` is set by ``START`` and cleared when the last unload of the
+search is written, in the same cycle as ``DONE`` is set. ``ahb_irq`` is
+high while ``DONE`` and ``IRQ_EN`` are both set. It follows them within
+one ``clk`` cycle and three ``hclk`` cycles, and it is low from the
+first ``hclk`` edge of ``ahb_hresetn`` until two ``hclk`` cycles after
+its release.
 
 ``LIMIT`` tells the host that ``REPEAT_LIMIT`` stopped at least one slot
 of the search, so it need not read all 4,096 results to find out. It is
@@ -288,8 +302,8 @@ reads 0.
 While ``BUSY`` is set, a write of 1 to ``START`` and any write to
 ``BATCH_COUNT``, ``REPEAT_LIMIT`` or ``BATCH_ENTRY`` end with ERROR and
 change nothing. A write of 0 to ``START`` (to change ``IRQ_EN``) is
-always accepted. A write of a ``BATCH_COUNT`` of 0 or above 16 ends with
-ERROR.
+accepted while ``BUSY`` is set. A write whose bits [4:0] give a
+``BATCH_COUNT`` of 0 or above 16 ends with ERROR.
 
 Where requests meet
 -------------------
@@ -303,6 +317,12 @@ settings write whose read was done when    the merged entry is written after the
 a swap starts                              that the swap loads
 settings write and table read of one       taken in bus order; a read after an OKAY write returns the new value
 entry
+settings write under way when              may or may not reach the batch that the next swap loads; one
+``pat_batch_valid`` falls                  answered before the fall reaches it
+results read whose address phase comes     waits for the swap, so it returns what the swap wrote
+after ``pat_batch_valid`` falls
+two slots of one batch entry that name     the highest slot's result is written
+the same edge (``SLOTS`` above 1)
 marker during a swap                       not measured, not skipped
 compare result in a marker's cycle         counts in the next repeat
 marker in the cycle ``pat_batch_valid``    that marker is the skipped one
@@ -344,22 +364,28 @@ over at least one rising edge of ``hclk``.
 ==================================  ==================================================================
 situation                           behaviour
 ==================================  ==================================================================
-core in reset                       pin inputs and markers ignored; ``strobe_code`` 0 from 10 cycles
+core in reset                       markers and compare results from the cycle in which ``rst_n`` falls
+                                    have no effect; ``strobe_code`` 0 from 10 cycles
                                     after ``rst_n`` falls; ``pat_batch`` 0, ``pat_batch_valid`` 0
 AHB access while the core is in     ends with ERROR, no effect
 reset, or before it is ready
 core reset during an AHB access     the access ends with ERROR; a table write may or may not have
                                     been done
 core reset during a search          the search is abandoned; the tables keep their contents, results
-                                    of the unfinished batch are not written
+                                    of the unfinished batch are not written; a swap that the reset
+                                    cuts may have written part of its results
 fabric reset during an AHB access   the access is done completely in the core or not at all; the core
                                     side returns to idle without a response
-first transfer after a reset ends   waits until the crossing has cleared, then completes
+first transfer after                waits until the crossing has cleared, then completes
+``ahb_hresetn`` rises
 ==================================  ==================================================================
 
-After ``rst_n`` rises, the core is ready when its reset has reached every
-tile. Registers take their reset values, the batch list is all zero and
-no search runs. The settings and results tables are not reset.
+The core is ready 11 ``clk`` cycles after ``rst_n`` rises, and the
+fabric side sees it up to three ``hclk`` cycles later. A transfer that
+finds the core in reset or not ready ends with ERROR, and one that a
+core reset cuts ends with ERROR within 4 ``clk`` cycles and 5 ``hclk``
+cycles of the fall. Registers take their reset values, the batch list
+is all zero and no search runs. The settings and results tables are not reset.
 
 Test modes
 ----------
@@ -377,7 +403,8 @@ A phase counter on ``clk`` runs from 0 to 4 while ``scan_mode`` is high.
 At phase 0 to 3 tile groups 0 to 3 get one clock pulse, and at phase 4
 the top's registers, fabric side included, get theirs. Group 0 is tiles
 0 and 6, group 1 tiles 1 and 7, group 2 tiles 2 and 4 and group 3 tiles
-3 and 5. ``scan_phase`` is high in the cycle of the top's pulse.
+3 and 5. ``scan_phase`` is high in the cycle of the top's pulse, and it
+is low in func.
 
 Chain ``c`` runs from ``scan_in[c]`` through a segment of top registers
 and then through chain ``c mod 4`` of tile ``c / 4`` to ``scan_out[c]``.
@@ -386,7 +413,8 @@ after the pulse of tile ``c / 4``'s group. The chains invert, because
 the scan flops have only an inverted output. In a capture frame the
 groups capture in order 0 to 3 and the top last, so top registers fed by
 a tile take values that the tile captured in the same frame. The SRAMs
-are bypassed in test modes. The pin-edge registers are on the chains, so
-in test modes ``strobe_code`` carries scan data, and it returns to 0 with
-the next core reset in func. The tester changes ``scan_en`` only with
+are bypassed in test modes. The tables' contents are undefined after a
+test mode. The pin-edge registers are on the chains, so in test modes
+``strobe_code`` carries scan data, and it returns to 0 with the next
+core reset in func. The tester changes ``scan_en`` only with
 ``clk`` stopped after a cycle in which ``scan_phase`` is high.
