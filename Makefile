@@ -139,7 +139,7 @@ $(TILE)/abstract/ese_tile.lef $(TILE)/abstract/ese_tile_slow.lib $(TILE)/abstrac
 	ESE_CORNER=slow $(TILE_RUN) flow/ese_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_slow.log
 	ESE_CORNER=fast $(TILE_RUN) flow/ese_tile/abstract.tcl 2>&1 | tee $(TILE)/logs/abstract_fast.log
 
-.PHONY: tile-synth tile-floorplan tile-place tile-report tile-ir tile-abstract tile-check tile-early ci-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-report tile-ir tile-abstract tile-check tile-early tile-ci-chains ci-tile
 .PHONY: tile-cts tile-route tile-gds tile-views tile-chains tile-shift tile-targets tile-power tile-signoff
 
 tile-synth: $(TILE)/1_synth.odb
@@ -158,7 +158,11 @@ tile-check: $(TILE)/3_place.odb
 tile-early: $(TILE)/3_place.odb
 	signoff run -j $(THREADS) signoff/ese_tile.toml --early $(TILE)/3_place.odb
 
-ci-tile: tile-report tile-check tile-early
+# CI stitches the tile's chains as the back end does and traces them
+tile-ci-chains: $(TILE)/3_1_chains.odb
+	ESE_CHECK_ODB=$(TILE)/3_1_chains.odb $(TILE_RUN) scripts/check_chains.tcl 2>&1 | tee $(TILE)/logs/check_chains_ci.log
+
+ci-tile: tile-report tile-check tile-early tile-ci-chains
 
 tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_2_route.odb

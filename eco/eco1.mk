@@ -187,6 +187,14 @@ ci-bench-eco1: $(ECO1)/design.json
 
 ci: ci-bench-eco1
 
+# CI: the 1.0 top's chain plan with the scan flops that the patched
+# synthesis adds over the 1.0 synthesis, all on its longest chain
+.PHONY: eco1-ci-chains
+eco1-ci-chains: $(TOP)/2_6_pdn.odb $(TILE)/3_1_chains.odb $(TOP)/1_synth.v $(TOP_ECO1)/1_synth.v
+	ESE_CHECK_ODB=$(TOP)/2_6_pdn.odb ESE_TILE_ODB=$(TILE)/3_1_chains.odb ESE_CHAIN_PLAN=1 \
+		ESE_ECO_NETLISTS="$(TOP)/1_synth.v $(TOP_ECO1)/1_synth.v" \
+		$(TOP_RUN) scripts/check_chains.tcl 2>&1 | tee $(TOP_ECO1)/logs/check_chains_ci.log
+
 # Run record of the ECO: clock arrival at the sinks of the flag's leaf in
 # 1.0 and 1.1, every mode at SS and FF, and the picture with the ECO marked
 .PHONY: eco1-record

@@ -1,8 +1,12 @@
 # Traces the scan chains of ese_tile or ese_top from each scan_in[c] to scan_out[c].
 # Reads ESE_CHECK_ODB if set, else the routed tile. On the top, the tile's
 # own chains are traced in ESE_TILE_ODB if set, else in the final tile.
+# ESE_CHAIN_PLAN marks a top that is not yet stitched, whose segments then
+# count as the segment cut gives them. ESE_ECO_NETLISTS names the synthesized
+# netlists before and after an ECO, whose added scan flops join one chain.
 
 source flow/ese_tile/settings.tcl
+set tile_chain_count $scan_chains
 
 set odb_file $tile_build/5_3_fill.odb
 if {[info exists ::env(ESE_CHECK_ODB)]} {
@@ -16,7 +20,11 @@ if {$level ni {ese_tile ese_top}} {
   puts "check_chains: $odb_file holds $level, which has no chains here"
   exit 1
 }
-set chain_count [dict get {ese_tile 4 ese_top 32} $level]
+if {$level eq "ese_top"} {
+  source flow/ese_top/settings.tcl
+}
+set chain_count $scan_chains
+set plan [info exists ::env(ESE_CHAIN_PLAN)]
 set balance_limit 0.05
 set failures 0
 
@@ -125,7 +133,7 @@ if {$level eq "ese_top"} {
   set tile_db [odb::dbDatabase_create]
   odb::read_db $tile_db $tile_file
   set tile_block [[$tile_db getChip] getBlock]
-  for {set chain 0} {$chain < 4} {incr chain} {
+  for {set chain 0} {$chain < $tile_chain_count} {incr chain} {
     set port [$tile_block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       check "tile chain $chain" 0 "scan_in\[$chain\] of the tile has no net"
@@ -143,6 +151,65 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
+}
+
+# Segment cut
+# Before the chain stage every top segment counts with the length that the
+# cut gives it, and its flops are not traced.
+set segment_lengths [dict create]
+if {$plan} {
+  if {$level ne "ese_top"} {
+    puts "check_chains: a chain plan is checked only on the top"
+    exit 1
+  }
+  check "chain plan" [expr {$chain_count == 8 * $tile_chain_count}] \
+    "$chain_count top chains for 8 tiles of $tile_chain_count chains"
+  foreach {chain length} [segment_cut $scan_flops] {
+    dict incr segment_lengths $chain $length
+  }
+}
+
+# ECO flops
+# The ECO's stage stitches each added scan flop next to the nearest top scan
+# flop, so which chain takes it is known only once it is placed. All of them
+# therefore count on the longest chain. A flop of a synthesized netlist
+# becomes a scan flop unless the scan stage keeps it out of the chains.
+proc netlist_scan_flops {file} {
+  global unscanned_patterns
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(\S*DFF\S*)\s+\\?(\S+)\s*\($} $line -> master name]} {
+      continue
+    }
+    set kept 0
+    foreach pattern $unscanned_patterns {
+      if {[regexp $pattern $name]} {
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set added_flops 0
+if {[info exists ::env(ESE_ECO_NETLISTS)]} {
+  lassign $::env(ESE_ECO_NETLISTS) base_netlist eco_netlist
+  foreach file [list $base_netlist $eco_netlist] {
+    if {$file eq "" || ![file exists $file]} {
+      puts "check_chains: no netlist '$file'"
+      exit 1
+    }
+  }
+  set base_flops [netlist_scan_flops $base_netlist]
+  set eco_flops [netlist_scan_flops $eco_netlist]
+  set added_flops [expr {$eco_flops - $base_flops}]
+  check "ECO netlists" [expr {$base_flops == $scan_flops && $added_flops >= 0}] \
+    "$base_flops scan flops in $base_netlist ($scan_flops in the database), $eco_flops in $eco_netlist"
 }
 
 # Walk each chain
@@ -170,8 +237,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set route "[llength $before] flops"
   set expected {}
   if {$level eq "ese_top"} {
-    set expected [list [list u_tile_[expr {$chain / 4}] [expr {$chain % 4}]]]
+    set expected [list [list u_tile_[expr {$chain / $tile_chain_count}] [expr {$chain % $tile_chain_count}]]]
     set route "[llength $before] top flops"
+    if {$plan} {
+      set segment [expr {[dict exists $segment_lengths $chain] ? [dict get $segment_lengths $chain] : 0}]
+      incr length $segment
+      set route "a segment of $segment top flops"
+    }
     foreach tile $tiles {
       lassign $tile inst index
       set tile_length [expr {[dict exists $tile_lengths $index] ? [dict get $tile_lengths $index] : 0}]
@@ -184,8 +256,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     append route ", $length in all,"
   }
   lappend lengths $length
-  check "chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $tiles eq $expected && [llength $after] == 0}] \
+  check "chain $chain" [expr {$ending eq "scan_out\[$chain\]" && $tiles eq $expected && [llength $after] == 0 && !($plan && [llength $before])}] \
     "scan_in\[$chain\] through $route to $ending"
+}
+if {$added_flops > 0} {
+  set longest_chain [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+  lset lengths $longest_chain [expr {[lindex $lengths $longest_chain] + $added_flops}]
+  puts "      ECO scan flops: $added_flops, counted on chain $longest_chain ([lindex $lengths $longest_chain] in all)"
 }
 
 # Count, balance and cover
@@ -205,8 +282,19 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 check "balance" [expr {$spread <= $balance_limit}] \
   [format "%d to %d flops, %.2f%% apart" $shortest $longest [expr {100 * $spread}]]
-check "scan flops on a chain" [expr {[dict size $visited] == $scan_flops && $repeated == 0}] \
-  "[dict size $visited] of $scan_flops scan flops, $repeated met twice"
+if {$plan} {
+  set cut_flops 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    if {[dict exists $segment_lengths $chain]} {
+      incr cut_flops [dict get $segment_lengths $chain]
+    }
+  }
+  check "scan flops in the cut" [expr {$cut_flops == $scan_flops && [dict size $segment_lengths] == $chain_count}] \
+    "$cut_flops of $scan_flops scan flops in [dict size $segment_lengths] segments"
+} else {
+  check "scan flops on a chain" [expr {[dict size $visited] == $scan_flops && $repeated == 0}] \
+    "[dict size $visited] of $scan_flops scan flops, $repeated met twice"
+}
 
 if {$failures} {
   puts "check_chains: $failures checks failed on $odb_file"

@@ -7,7 +7,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set chain_count 4
 set column_width [expr {round(2.16 * $dbu)}]
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 
@@ -45,8 +44,8 @@ proc serpentine {members direction} {
 set by_height [lsort -integer -index 2 $flops]
 set chains {}
 set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $flop_count / $chain_count}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set end [expr {($chain + 1) * $flop_count / $scan_chains}]
   set band [lrange $by_height $start [expr {$end - 1}]]
   set half [expr {[llength $band] / 2}]
   set lower [lrange $band 0 [expr {$half - 1}]]
@@ -58,7 +57,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # scan_out is tied low in the RTL through its port buffer, so the buffer is
 # reused for the chain end and the tie cell goes.
 set tie_nets {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set out_buffer [[$out_net getFirstOutput] getInst]
   set tied [[$out_buffer findITerm A] getNet]
@@ -84,7 +83,7 @@ foreach net $tie_nets {
 # Stitch
 # Each scan_in gets a port buffer beside its pin, since buffer_ports skipped
 # the ports while they drove nothing.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set port_box [[lindex [$port getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]

@@ -43,6 +43,11 @@ set supply_pin_layer M6
 # Placement
 set place_density 0.62
 
+# Scan chains
+# Tile chain k is chain 4t + k of the top, for tile t, so the top's 32
+# chains need four here.
+set scan_chains 4
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6

@@ -6,8 +6,7 @@ read_db $top_build/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set chain_count 32
-set tile_chains 4
+set tile_chains [expr {$scan_chains / 8}]
 set column_width [expr {round(10.0 * $dbu)}]
 
 # Scan flops by location
@@ -19,8 +18,8 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_count [llength $flops]
-if {$flop_count < $chain_count} {
-  error "only $flop_count scan flops for $chain_count segments"
+if {$flop_count < $scan_chains} {
+  error "only $flop_count scan flops for $scan_chains segments"
 }
 
 # Order along the spine
@@ -58,26 +57,12 @@ foreach inst $ordered {
 puts "chains: [llength $fabric] fabric flops and [llength $core] core flops"
 
 # Segments to chains
-# The spine is cut into 32 equal stretches from west to east. Chain c ends in
-# tile c / 4, whose column is (c / 4) mod 4, so each column takes eight
-# stretches in turn: the north tile's four chains, then the south tile's.
+# The stretches of the settings' segment cut are filled from west to east.
 # The fabric flops, at the west end, go into the first stretches after
 # head_flops core flops each.
-set chain_order {}
-for {set column 0} {$column < 4} {incr column} {
-  foreach tile [list $column [expr {$column + 4}]] {
-    for {set local 0} {$local < $tile_chains} {incr local} {
-      lappend chain_order [expr {$tile * $tile_chains + $local}]
-    }
-  }
-}
-
 set head_flops 4
 set segments [dict create]
-set start 0
-for {set stretch 0} {$stretch < $chain_count} {incr stretch} {
-  set end [expr {($stretch + 1) * $flop_count / $chain_count}]
-  set length [expr {$end - $start}]
+foreach {chain length} [segment_cut $flop_count] {
   set fabric_count [expr {min([llength $fabric], $length - 2 * $head_flops)}]
   set segment [lrange $core 0 [expr {$head_flops - 1}]]
   lappend segment {*}[lrange $fabric 0 [expr {$fabric_count - 1}]]
@@ -85,8 +70,7 @@ for {set stretch 0} {$stretch < $chain_count} {incr stretch} {
   lappend segment {*}[lrange $core $head_flops [expr {$head_flops + $fill - 1}]]
   set core [lrange $core [expr {$head_flops + $fill}] end]
   set fabric [lrange $fabric $fabric_count end]
-  dict set segments [lindex $chain_order $stretch] $segment
-  set start $end
+  dict set segments $chain $segment
 }
 if {[llength $core] != 0 || [llength $fabric] != 0} {
   error "[llength $core] core and [llength $fabric] fabric flops left over after the cut"
@@ -94,7 +78,7 @@ if {[llength $core] != 0 || [llength $fabric] != 0} {
 
 # Segment order, for the tree stage's choice of chain heads and the run record
 set listing [open $top_build/chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $listing "$chain [lmap inst [dict get $segments $chain] {$inst getName}]"
 }
 close $listing
@@ -103,7 +87,7 @@ close $listing
 # The net that reached the tile's scan_in from its port, port buffer and any
 # repair buffers included, now feeds the segment's first flop, and the last
 # flop's QN drives the tile's scan_in.
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set tile [expr {$chain / $tile_chains}]
   set local [expr {$chain % $tile_chains}]
   set tile_input [[$block findInst u_tile_$tile] findITerm "scan_in\[$local\]"]

@@ -15,6 +15,37 @@ set unscanned_patterns {
   {^u_cdc\.[a-z]+_sync_q\\?\[0\\?\]}
 }
 
+# Chains
+# Chain c runs through a segment of top flops and then through chain c mod 4
+# of tile c / 4. The top's scan flops, in their order along the spine from
+# west to east, are cut into equal stretches. Chain c ends in tile c / 4,
+# whose column is (c / 4) mod 4, so each column takes eight stretches in
+# turn: the north tile's four chains, then the south tile's. The chain stage
+# stitches by this cut, and the CI chain check adds the tile's chain lengths
+# to it.
+set scan_chains 32
+
+proc segment_cut {flop_count} {
+  global scan_chains
+  set tile_chains [expr {$scan_chains / 8}]
+  set chain_order {}
+  for {set column 0} {$column < 4} {incr column} {
+    foreach tile [list $column [expr {$column + 4}]] {
+      for {set local 0} {$local < $tile_chains} {incr local} {
+        lappend chain_order [expr {$tile * $tile_chains + $local}]
+      }
+    }
+  }
+  set cut {}
+  set start 0
+  for {set stretch 0} {$stretch < $scan_chains} {incr stretch} {
+    set end [expr {($stretch + 1) * $flop_count / $scan_chains}]
+    lappend cut [lindex $chain_order $stretch] [expr {$end - $start}]
+    set start $end
+  }
+  return $cut
+}
+
 # Floorplan
 set row_height 0.270
 set site_width 0.054

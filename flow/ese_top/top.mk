@@ -230,14 +230,21 @@ signoff:
 	exit $$status
 
 # CI takes the top through its power grid only, which is enough for the
-# floorplan check and for early sign-off of the constraints and taps. It
-# reads the placed tile's views, so that CI need not route the tile.
+# floorplan and chain checks and for early sign-off of the constraints and
+# taps. It reads the placed tile's views, so that CI need not route the tile.
 ci-top:
-	$(MAKE) --no-print-directory top-ci-grid TOP_TILE_ABSTRACT=$(TILE)/abstract
+	$(MAKE) --no-print-directory top-ci-grid top-ci-chains eco1-ci-chains TOP_TILE_ABSTRACT=$(TILE)/abstract
 
 .PHONY: top-ci-grid
 top-ci-grid: $(TOP)/2_6_pdn.odb
 	ESE_CHECK_ODB=$(TOP)/2_6_pdn.odb $(TOP_RUN) scripts/check_top_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan_ci.log
 	signoff run -j $(THREADS) signoff/ese_top.toml --early $(TOP)/2_6_pdn.odb
+
+# The top is not stitched before placement, so its segments count as the
+# segment cut gives them, each ahead of its tile chain in the stitched tile.
+.PHONY: top-ci-chains
+top-ci-chains: $(TOP)/2_6_pdn.odb $(TILE)/3_1_chains.odb
+	ESE_CHECK_ODB=$(TOP)/2_6_pdn.odb ESE_TILE_ODB=$(TILE)/3_1_chains.odb ESE_CHAIN_PLAN=1 \
+		$(TOP_RUN) scripts/check_chains.tcl 2>&1 | tee $(TOP)/logs/check_chains_ci.log
 
 ci: ci-top
