@@ -7,7 +7,8 @@ the stage says otherwise. ``SLOTS`` is 2 before commit 8e06a8e and 1
 from it on. Records: *ese_tile through global placement*, *ese_top through
 global placement*, *ese_top second pass: pin edge, fabric clock and ECO*,
 *ese_top closure: chain heads, bump feeds and flat case analysis*,
-*ese_top chain order*, *ese_top ECO 1*, *Testbench and mutants*, *ese_tile clock tree and global route, one slot a
+*ese_top chain order*, *ese_top ECO 1*, *Testbench and mutants*,
+*CI chain check*, *ese_tile clock tree and global route, one slot a
 pin*, and the tile's chain, tree, route and sign-off records beside this
 file (the routed row is the one-slot tile of those records).
 

@@ -117,7 +117,16 @@ swap timing, which follows the design's `SLOTS`, and the top's rows of
 `runs/signoff.csv`, which come from a `--record` run that passed. Closed
 in release 1.0: the chain heads, equiv and rtl of the top, the bump
 feeds, the flat session's case analysis and the tile's own typical
-timing view (`runs/ese_top_closure.rst`). Nothing is open.
+timing view (`runs/ese_top_closure.rst`). Closed since release 1.1:
+CI holds every level to the chain targets (`runs/ci_chains.rst`).
+Nothing is open.
+
+Since commit ba9fcfd the chain counts and the top's segment cut are in
+the levels' settings files, which every stage reads. The chain stages
+stitch as before (the new cut was compared with the old loop in tclsh),
+but no `make signoff` has run on these scripts. A build made at an
+earlier commit reruns every stage of both levels after synthesis,
+because the settings files changed.
 
 Known weaknesses, none of them a failing check:
 
@@ -157,13 +166,17 @@ registers, the four-state check of the control outputs after reset,
 the bench and coverage of the patched 1.1 copy
 (`signoff/ese_top_eco1.toml`, whose mutants run in its sign-off),
 the tile flow through global placement with its floorplan check and
-`signoff run --early`, and the top flow through its power grid with its
-floorplan check and `signoff run --early`. With the 1.1 mutants it took
-44 minutes on 4 threads in a clean clone of commit 3c2eb85 with an empty
-`HOME`, on a machine busy with sign-off runs, and passed. CI now leaves
-the 1.1 mutants to the 1.1 sign-off, and without them it passed in 29
-minutes on 4 threads in a clean clone of commit 94728cd with an empty
-`HOME`, beside the release run.
+`signoff run --early`, the top flow through its power grid with its
+floorplan check and `signoff run --early`, and a chain check of each
+level. The chain check fails above 32 chains or beyond 5% between the
+shortest and the longest chain. It stitches and traces the tile's
+chains (`tile-ci-chains`). The tops are not stitched before placement,
+so each of their chains counts as the segment that the segment cut in
+`flow/ese_top/settings.tcl` gives it plus its tile chain
+(`top-ci-chains`), and for 1.1 the scan flops that the patched
+synthesis adds count on the longest chain (`eco1-ci-chains`). The 1.1
+mutants run in the 1.1 sign-off, not in CI. CI passed in 30 minutes on
+4 threads in a clean clone of commit ba9fcfd with an empty `HOME`.
 
     make -j2 signoff THREADS=7
 
@@ -183,6 +196,7 @@ changes. Its parts can be run alone:
 | `tile-gds`, `top-gds` | a level to GDS, the top through its ECO on the routed database |
 | `tile-targets`, `top-targets`, `top-check-routed` | utilization, SLVT share, hold buffers, channels, pin sides, macro orientation and layers |
 | `tile-chains`, `top-chain-check` | chain tracing and balance |
+| `tile-ci-chains`, `top-ci-chains`, `eco1-ci-chains` | the chain count and balance in CI, the tops from the segment cut |
 | `tile-shift`, `top-shift` | shift, capture and unload through every chain of the final netlist with the staggered pulses (Verilator) |
 | `tile-power`, `top-power` | power and IR of the sustained search, the idle run and shift, the idle ratio and shift IR |
 | `flat-timing` | both levels' netlists and SPEFs in one OpenSTA session, every mode at both corners |
